@@ -23,6 +23,7 @@ class Head:
     order: int = model.ORDER_PATCH
     table: list | None = None        # None: the buffer keeps its previous table
     burst: bool = False              # table beats sent first, back to back
+    table_last: bool = False         # table beats after the rows they follow, slots 0 to 3 last
     by_target: bool = False          # all Q rows, then K, then V
 
 
@@ -181,8 +182,10 @@ def duplicates(rng):
 
 
 def reversed_buffers(rng):
+    # Heads 0 and 2 end on the table beat of slots 0 to 3, so the doorbell arrives while the
+    # staging register still holds table words and the sequencer is waiting for that buffer.
     buffers = [1, 1, 0, 0, 1]
-    return [random_head(rng, b, 650 + 120 * h, table=h != 3) for h, b in enumerate(buffers)]
+    return [random_head(rng, b, 650 + 120 * h, table=h != 3, table_last=h in (0, 2)) for h, b in enumerate(buffers)]
 
 
 CASE_SETS = {
@@ -225,6 +228,11 @@ def head_beats(head):
         beats = rows
     elif head.burst:
         beats = table_beats(head.buffer, head.table) + rows
+    elif head.table_last:
+        beats = []
+        for n, beat in enumerate(reversed(table_beats(head.buffer, head.table))):
+            beats += rows[TABLE_EVERY * n : TABLE_EVERY * (n + 1)]
+            beats.append(beat)
     else:
         beats = []
         for n, beat in enumerate(table_beats(head.buffer, head.table)):
