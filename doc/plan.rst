@@ -1,0 +1,519 @@
+Ustka-ATTN specification
+========================
+
+Ustka-ATTN is the window attention unit of the lidar segmentation NPU. Upstream sorts the points of a
+256-point chunk by space-filling-curve code, and the curve order splits the chunk into four patches of 64
+points. For one 16-dimension head at a time, the unit computes softmax(Q K^T) V inside each patch in INT8
+and returns INT8 rows in point index order. It is built on ASAP7 at 1.0625 GHz as sixteen query-lane tiles
+(``attn_tile``) under a control top (``ustka_attn``) that holds ten SRAM macros.
+
+This document is the specification. The ports, registers and every case where requests meet are in the
+Ustka-ATTN interface document, and the bit-exact reference is the model ``model/attn_model.py``. Where this
+document and the model differ, the model is wrong and is fixed.
+
+Function
+--------
+
+A buffer holds one head of one chunk: its Q, K and V rows (by point index), its table (by slot, in curve
+order) and its output rows. There are two buffers, so the fabric loads one while the unit computes on
+the other.
+
+- The host writes Q, K, V and, when it changes, the table of a free buffer, then the descriptor, whose write
+  is the buffer's doorbell. The descriptor carries the head scale and the order select.
+- Heads run in doorbell order. A head runs four patches of four passes. In a pass each tile holds one query
+  and the sequencer sends the patch's 64 keys to all tiles, one per cycle. A head takes 1,024 cycles, a
+  patch-head 256.
+- Each tile forms the score, scales it to base-2 fixed point, keeps a running integer maximum per group of
+  eight keys, forms exp2 by table and linear interpolation, and accumulates p times V with the softmax sum.
+- At a pass end the normalizer divides each lane's sixteen accumulators by the sum, rounds to nearest even,
+  saturates to INT8 and writes the row to the output buffer at the query's point index.
+- When a head is complete, the drain port sends its 256 rows in point order, which is the order in which
+  the host loaded the rows (the arrival order). ``done`` pulses after the last row.
+
+Processing order
+~~~~~~~~~~~~~~~~
+
+Slot s of the table holds the s-th point in curve order. For patch P (0 to 3), pass j (0 to 3) and lane l
+(0 to 15), the lane holds the query of slot 64P + 16j + l, and every pass of patch P sends the keys of slots
+64P to 64P + 63 in slot order. The point index of a slot is its table word's field [15:8] in patch order or
+[7:0] in shifted-window order, as the head's descriptor selects. Q, K and V rows are read at that point
+index, and a result row is written at the point index of its query's slot.
+
+In patch order the sequencer checks, as it reads the table for the keys of pass 0, that the code tag of
+every slot that is not the first of its patch is at least the tag of the slot before. A decrease sets the
+sticky ``order_error``. Shifted-window order is not checked.
+
+When two slots name the same point, both rows are computed and the later slot's row is the one kept,
+because it is written later. A point that no slot names drains as a zero row and sets the sticky
+``table_error``. A written mask per output buffer, cleared at head start, tells the two cases apart.
+
+Number formats
+--------------
+
+All arithmetic is on integers and every shift is arithmetic (floor). For a query q and a key k with value v:
+
+#. Score s = sum over d of q_d k_d.
+#. Scaled score t = (s x scale) >>> 12, a base-2 exponent with 8 fraction bits. Its integer part is
+   ti = t >>> 8.
+#. Group maximum. For every group of eight keys (8g to 8g + 7) of a pass, gmax = max ti. The running maximum
+   M is gmax for the first group and max(M, gmax) after it, and the rescale amount of a later group is
+   delta = min(M_new - M_old, 31).
+#. Exponent. For every key of the group, with the group's M: e = t - 256 M (at most 255), sh = min(-(e >>> 8),
+   31), i = (e & 255) >> 4, f = e & 15, v = T[i] + (((T[i+1] - T[i]) x f) >> 4) and p = v >> sh.
+#. Accumulate. The first key of a pass sets acc_d = p v_d and S = p. The first key of a later group sets
+   acc_d = (acc_d >>> delta) + p v_d and S = (S >> delta) + p. Every other key adds p v_d and p.
+#. Normalize. out_d = the quotient acc_d / S rounded to nearest, ties to even, and saturated to [-128, 127].
+
+The exp2 table holds T[i] = round(4096 x 2^(i/16)) for i = 0 to 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - T[i]
+     - 4096
+     - 4277
+     - 4467
+     - 4664
+     - 4871
+     - 5087
+     - 5312
+     - 5547
+     - 5793
+   * - i
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     -
+   * - T[i]
+     - 6049
+     - 6317
+     - 6597
+     - 6889
+     - 7194
+     - 7512
+     - 7845
+     - 8192
+     -
+
+.. list-table:: Formats and ranges
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Value
+     - Format
+     - Range
+   * - q, k, v, out
+     - INT8
+     - -128 to 127
+   * - s
+     - 20-bit signed
+     - -260,096 to 262,144
+   * - scale
+     - 12-bit unsigned, 12 fraction bits
+     - 0 to 4,095
+   * - t
+     - 20-bit signed, 8 fraction bits
+     - -260,033 to 262,080
+   * - ti, gmax, M
+     - 12-bit signed
+     - -1,016 to 1,023
+   * - delta, sh
+     - 5-bit unsigned, saturated
+     - 0 to 31
+   * - p
+     - 13-bit unsigned, 12 fraction bits
+     - 0 to 8,170
+   * - p v
+     - 21-bit signed
+     - -1,045,760 to 1,037,590
+   * - acc
+     - 28-bit signed
+     - within 27 signed bits (magnitude below 2^26)
+   * - S
+     - 20-bit unsigned
+     - 4,096 to 522,880 at a pass end
+
+Derived bounds
+~~~~~~~~~~~~~~
+
+**p < 8192 (R7).** The largest interpolated value is at e & 255 = 255:
+v = 7845 + ((347 x 15) >> 4) = 8170. Truncating both the table index and the interpolation keeps p at
+or below 8,170, so it fits 13 bits. A rounded index or interpolation reaches T[16] = 8192 just below an
+integer step of t, which wraps to 0 in 13 bits and drops the key. The model and the RTL both truncate.
+
+**Shift saturation is exact (R8).** Both shift amounts are saturated at 31, and arithmetic shift of a
+negative accumulator by 31 gives -1. Because abs(acc) < 2^26, S < 2^20 and v < 2^13, any shift of 27 or more
+already gives 0 or -1 for acc and S, and any exponent shift of 13 or more gives p = 0, so saturating at 31
+changes no result against an unbounded shift. A field that wraps instead would shift by the rise modulo 32
+(a rise of 40 would shift by 8, a rise of 32 by nothing), so the saturation is required.
+
+**acc within 27 bits.** A rescale never increases the magnitude of an accumulator beyond that of its
+products so far, so abs(acc) <= 64 x 8170 x 128 = 66,928,640 < 2^26 = 67,108,864. The 28-bit accumulator has
+one spare bit.
+
+**S in 20 bits and S >= 4096 at a pass end.** S <= 64 x 8170 = 522,880 < 2^20. At a pass end the running
+maximum was last set by some group, and that group holds a key with ti = M. Its e lies in [0, 255], so
+sh = 0 and p >= T[0] = 4096. No rescale follows that group, and the key's p is added after the group's own
+rescale, so S >= 4096.
+
+**The quotient stays within about [-128.06, 127.06] (R11).** Let A and W be the values that acc and S would
+have with exact division in place of each floored rescale. A/W is a weighted mean of INT8 values, so it
+lies in [-128, 127]. Each floor loses less than 1, and each later rescale (delta >= 1) at least halves
+the loss carried so far, so acc = A - e_a and S = W - e_s with e_a and e_s in [0, 2). With S >= 4096:
+
+- upper: acc/S <= 127 + 127 e_s / S < 127 + 254/4096 = 127.062,
+- lower: acc/S >= -128 - (128 e_s + e_a) / S > -128 - 258/4096 = -128.063.
+
+A coarser count, one unit of loss per rescale and seven rescales per pass, gives [-128.22, 127.22]. Either
+range lies inside (-128.5, 127.5), where rounding to nearest even gives a value in [-128, 127], so the
+saturation in the normalizer can't be reached with this arithmetic. The RTL keeps it, as the requirements
+ask, and coverage excludes it with this reason. ``model/check_bounds.py`` runs random, full-range, rising
+and extreme heads through the model and fails when a quotient leaves [-128.22, 127.22], p reaches 8,192, S
+leaves [4096, 2^20) or acc leaves 27 signed bits. Its default run (``python3 model/check_bounds.py``, 400
+heads) printed:
+
+.. code-block:: text
+
+   quotient acc/S  min -128.0308  max 127.0303
+   p max 8170  sum min 4096  sum max 502188
+   acc min -64277376  max 52601132
+   BOUNDS PASS
+
+Key pipeline
+------------
+
+Cycle 0 is the key's permutation read. The sequencer issues keys by count and nothing stalls the key
+stream inside a head, so the latency is fixed.
+
+.. list-table:: Key pipeline
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - 0
+     - Permutation read: table macro (pass 0) or index capture register file (passes 1 to 3)
+     - sequencer
+   * - 1
+     - Point index register, K macro address
+     - sequencer
+   * - 2
+     - K macro read (sampling edge)
+     - top
+   * - 3
+     - K read data captured, pair select, broadcast stage B1
+     - broadcast
+   * - 4
+     - Broadcast stage B2
+     - broadcast
+   * - 5
+     - Tile input register (key, marks)
+     - tile
+   * - 6
+     - 16 products
+     - tile
+   * - 7
+     - Four partial sums of four
+     - tile
+   * - 8
+     - Score s
+     - tile
+   * - 9 to 10
+     - s x scale (two stages), t
+     - tile
+   * - 11 to 18
+     - 8-key delay line, group maximum and new running maximum formed alongside
+     - tile
+   * - 19
+     - e, split, table read
+     - tile
+   * - 20
+     - Interpolation v
+     - tile
+   * - 21
+     - Shift, p (at least four copies)
+     - tile
+   * - 22
+     - p x v (V reaches the tile input register at cycle 21)
+     - tile
+   * - 23
+     - Accumulator and sum update
+     - tile
+
+The fixed latency is 23 cycles from a key's permutation read to its accumulator update, against the limit
+of 30 in the Ustka-ATTN partition hand-off (Targets). An assertion in the RTL checks it.
+
+- V is read 16 cycles after K, from a delayed copy of the point index and buffer number, so that V meets p
+  in the tile. The tile never stores V.
+- The running maximum rises only at group boundaries, so the rescale is a right shift of every accumulator
+  and of the sum, applied with the group's first product. The shift-and-add is a one-cycle loop.
+- The head scale travels with the pass mark and changes at the scale stage, so the last keys of a head are
+  scaled by their own head's scale (R3).
+- A stage may be moved only if the total stays 23. Stage 7 is the tightest by estimate, and the two spare
+  cycles before the limit allow a further split with the V delay moved by one.
+- Registers that reach all sixteen lanes of a tile's datapath (p, delta and the group controls) are
+  replicated with keep attributes, so that no tile flop drives more than 32 sinks.
+
+At the ports, the figure L is the number of cycles from the handshake of a doorbell at idle to the
+handshake of the head's first drained row, with ``fab_rd_ready`` held high. It includes the commit, the
+query gather, the 1,024 cycles of the head, the last pass's result schedule and the drain pipeline.
+L is fixed by the RTL and is stated here once the RTL is complete. The testbench checks it exactly.
+
+Result path
+~~~~~~~~~~~
+
+At a pass end each tile moves its sixteen accumulators and its sum into a hold register and starts the
+next pass at once. The top reads lane k in cycles 4k to 4k + 3 after the pass end, four accumulators and the
+sum per beat. Four pipelined dividers each give one quotient per cycle, so the 256 quotients of a pass take
+exactly the 64 cycles of the next pass. Each pass carries every lane's point index, buffer and valid flag to
+the output write (R1), because the index capture is overwritten by the next patch before the last rows are
+written.
+
+Buffers and heads
+-----------------
+
+Each buffer b has an input side (the Q, K, V and table macros of b) and an output side (the O macro of b).
+The states keep each single-ported macro to one writer and one reader at a time.
+
+.. list-table:: Input side of buffer b
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - FREE
+     - The fabric may write Q, K, V and the table of b. A descriptor to b is accepted.
+   * - COMMITTED
+     - The doorbell was accepted and b waits in the run queue (two entries). Writes to b are held.
+   * - RUNNING
+     - The sequencer reads b. The table of b is released after its last read and Q, K and V after the
+       head's last V read, which returns b to FREE.
+
+The output side of b is written by one head and then drained. A head that uses b starts only when the
+previous head's rows in O[b] have all drained (R2), so drain backpressure can stall the unit only between
+heads.
+
+Release points
+~~~~~~~~~~~~~~
+
+Counting cycle 0 as the first key's permutation read of a head on buffer b:
+
+- The last table read is the key read of slot 255 in pass 0 of patch 3, in cycle 831. The table of b is
+  writable from cycle 832.
+- The last K read is in cycle 1,025 and the last V read in cycle 1,041, because the buffer number travels
+  with each index (R4). Q, K and V of b are writable from cycle 1,042.
+- A doorbell commits only when b is FREE and the table staging register and the write path are empty, so
+  no waiting sequencer reads a slot before it is written (R5).
+
+Load window
+~~~~~~~~~~~
+
+With heads on alternate buffers, head n + 1 runs in cycles 1,024 to 2,047 of this count, and the first
+queries of head n + 2 (on b again) are gathered in its last pass, from cycle 1,984. Head n + 2 must be
+committed by then to follow without a gap, which leaves a window of 1,984 - 1,042 = 942 cycles for its Q,
+K and V, and 1,984 - 832 = 1,152 cycles for its table (R6).
+
+- Interleaved host: 768 Q/K/V beats, 64 table beats with at least three Q/K/V beats after each, and the
+  descriptor take 833 cycles of the port. They fit the window with 109 cycles to spare.
+- Table first: a table beat is written one word per cycle from the staging register, and a second table
+  beat waits until it is empty, so 64 table beats sent back to back hold the port for 256 cycles. Sent into
+  the table's early window they end by cycle 1,088, and Q, K, V and the descriptor end by cycle 1,857, 127
+  cycles before the gather. The same burst sent behind Q, K and V would end at 1,042 + 1,025 = 2,067, 83
+  cycles late.
+- A head that changes its table with a burst needs 1,025 cycles of port time, one more than a head takes.
+  A host that bursts every head's table therefore falls behind by at least one cycle per head, and the
+  ``burst_table`` run shows the cost. Heads that keep their buffer's table need 769 cycles.
+
+The host orders that sustain the full rate, and the rule that the testbench checks, are in the Ustka-ATTN
+interface document (Load window).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.941 ns (1.0625 GHz)
+     - everything but the ring stations
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``core_clk``
+     - ring stations and the ring side of both crossings
+
+There are two modes. In ``func`` both clocks run at their periods. In ``shift`` (scan shift) ``scan_en``
+is 1 and both clock ports run at 10 ns.
+
+Both resets are active low and synchronous to their own clock, and each is timed as an input of that clock.
+Each is registered once at the boundary, in the same stage as its interface's other inputs, so an access in
+the first cycle after the reset rises sees logic that has already left reset and is executed (R15). The core
+reset reaches the tiles through a registered fan-out tree of equal depth, and every tile adds its own small
+tree.
+
+- ``fab_wr_ready`` and ``fab_rd_valid`` drop on the first edge that samples ``core_rst_n`` low, before the
+  logic behind them is reset, and rise no earlier than the edge on which that logic leaves reset. No fabric
+  port accepts a transfer while the logic behind it is in reset (R16). The ring has no handshake, and the
+  stations ignore ``ring_shift``, ``ring_capture`` and ``ring_update`` while they are in reset.
+- ``core_rst_n`` must be low for at least 8 ``core_clk`` cycles. The deepest core flops (inside the tiles)
+  see the reset up to six cycles after the boundary register, so a pulse of 8 cycles keeps every core flop
+  in reset at the same time for at least two cycles, and no unit leaves reset while a unit that feeds it has
+  not yet entered it.
+- ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The ring flops are at most two stages from
+  the boundary register, which gives the same two cycles of overlap.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Its own side
+     - The other side
+   * - ``core_rst_n``
+     - Buffers FREE, run queue empty, heads dropped, written masks clear, drain idle, sticky errors and
+       ``heads_done`` cleared. The received configuration returns to its defaults until the ring's next
+       transfer arrives. SRAM contents are not cleared, and the host must send a table again before the
+       first head of each buffer.
+     - The ring keeps running. Its status word shows the core's cleared status within one round trip, and
+       its configuration reaches the core again within one round trip.
+   * - ``ring_rst_n``
+     - The ring configuration register returns to its defaults, the shift registers and the received
+       status word are cleared, and ``ring_out`` is 0.
+     - The core keeps running heads. It receives the default configuration within one round trip and uses
+       it from the next head start. The ring receives the current status within one round trip.
+
+A round trip is at most 10 ``ring_clk`` cycles (two ``attn_sync`` stages and a capture on each side, for a
+word and its acknowledge). A reset of both domains at once returns everything to the power-up state.
+
+Crossings
+~~~~~~~~~
+
+Exactly two words cross between the domains: the configuration, from the ring to the core, and the status,
+from the core to the ring. Each uses a free-running toggle handshake through ``attn_sync``:
+
+- The sender, whenever its request toggle equals the synchronized acknowledge, loads its held word from its
+  source register and toggles the request. It therefore sends its current word again as soon as the last
+  one is acknowledged.
+- The receiver captures the held word when the synchronized request differs from its acknowledge, and then
+  sets the acknowledge equal to it. The held word is stable (qualified) while it is captured.
+- The held words are not reset. Only the toggles, the synchronizer flops and the receiving registers are,
+  so a reset of one side never changes a held word while the other side may capture it (R17). After a reset
+  of one side the two toggles may disagree, which costs at most one extra transfer and never leaves the
+  sides disagreeing (R14).
+- The ring configuration register is reset to its defaults, and the held word is loaded from it when a
+  transfer starts, so the first word that the ring sends after power-up carries the defaults (S3).
+- The core samples its received configuration at each head start.
+
+Nothing else crosses. No scan chain ends on a synchronizer's first stage.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow inserts full scan with muxed scan flops, and the RTL declares the scan ports with their outputs
+tied to 0. Chains follow clock domains and are balanced in length.
+
+- A tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
+- The top has nine. Chains 0 to 7 are on ``core_clk``, and each runs through four tile chains and an eighth
+  of the top's core flops. Chain 8 holds the ring flops on ``ring_clk``.
+
+Clock gates are ICG cells behind ``attn_clock_gate``, with the test enable driven by ``scan_en``. They gate
+the rarely loaded registers: the shadow query and scale, the hold registers, the descriptor and
+configuration registers, and the table staging register.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The K and V pairs sit at the middle of a horizontal spine, from which
+one key and one value row per cycle are broadcast to all sixteen tiles, half above and half below.
+
+.. code-block:: text
+
+    north edge: ring ports (in a channel near the middle)
+    +------------------------------------------------------------+
+    |  T0      T1      T2      T3        row 3 (outer), R0        |
+    |  T4      T5      T6      T7        row 2 (inner), R0        |
+    |  ---- north logic band: B2 stations, query and result ---- |
+    W  IO | O0 O1 | Q0 Q1 | T | K0 K1 | V0 V1 | normalizer, seq  |
+    |  ---- south logic band: B2 stations, query and result ---- |
+    |  T8      T9      T10     T11       row 1 (inner), MX        |
+    |  T12  T13  T14  T15  [keep-out]    row 0 (outer), MX        |
+    +------------------------------------------------------------+
+    west edge: fabric ports and done, level with the spine
+
+- The die is about 414 x 418 um. Tiles are about 92 x 68 um, wide side to the spine, in rows of four. The
+  north rows are placed R0 and the south rows MX, so every tile's pins face the spine.
+- Channels between tiles are 12 um, except between the tiles of row 0, where they close to 3 um.
+- A 30 x 30 um keep-out at the south-east corner holds the die's thermal and process monitor.
+- The spine is an SRAM band 88 um high between two logic bands of about 12 um. Each 256x128 pair stands
+  back to back, left MY and right R0, with both pin edges facing a shared channel that holds the pair's
+  select and write fan-out. The two 256x32 table macros stand in one column between the Q and K pairs.
+- Fabric ports and ``done`` are on the west edge, level with the spine. The ring ports are on the north
+  edge, in the channel near the middle.
+- Tiles route on M1 to M6, with signal pins on M5 on the spine side and power pins on their M6 straps.
+  The top routes signals up to M7 and carries its power grid on M8 and M9, down to the tiles' M6 pins.
+  Outer rows are fed over the inner tiles on M7, which tiles leave free, and their signals drop to the
+  pins in the 12 um channel between the rows. SRAMs block M1 to M4, so buses cross the SRAM band on M5
+  and M6.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+**Tile.** The estimate is 28,000 cells. At about 0.13 um2 per cell (our estimate for this mix of flops,
+multipliers and adders in the ASAP7 library, to be replaced by the first synthesis) that is 3,640 um2 of
+cells, or 6,280 um2 at 58% utilization. The outline 92 x 68 um gives 6,256 um2. The 92 um side carries
+about 540 signal pins (three 128-bit rows, 132 result bits, the scale and the controls). At the M5 pitch of
+48 nm it has 1,916 tracks, so the pins fit at every third track. Over an inner tile the outer tile's 540
+signals take 38% of the 1,437 M7 tracks across 92 um.
+
+**Die width.** Four tiles and three 12 um channels take 4 x 92 + 3 x 12 = 404 um. With 5 um at each edge
+the die is 414 um wide.
+
+**Die height.** Four tile rows (272 um), two 12 um channels between the inner and outer rows, two 12 um
+logic bands and the 88 um SRAM band take 408 um. With 5 um at each edge the die is 418 um high. The SRAM
+band holds the 84 um tall 256x128 macros with 2 um above and below.
+
+**Keep-out.** The keep-out covers x from 384 to 414 um and y from 0 to 30 um. With 12 um channels the
+fourth tile of row 0 would span x from 317 to 409 um and overlap it. With 3 um channels row 0 ends at
+5 + 4 x 92 + 3 x 3 = 382 um, 2 um clear of the keep-out, and the die keeps its width.
+
+**Spine.** The eight 256x128 macros are 16.72 um wide each (134 um), the table column 8.36 um. With four
+pair channels, the I/O region and the normalizer and sequencer, the band is well inside 404 um.
+
+**IR drop.** The limit is 3% of the supply per rail, 18.9 mV at 0.63 V. It is shared between the levels,
+since their drops add: 1% (6.3 mV) inside the tile, from its M6 pins to its cells, and 2% (12.6 mV) for the
+top's grid, from the die's supply to the tile pins and the SRAM pins. The SRAMs are counted at 3 mW each,
+30 mW for ten, 48 mA at 0.63 V, drawn along the spine. The top's share is the larger one because its grid
+carries the current of all sixteen tiles and the SRAMs, while a tile's grid spreads only its own current
+over 68 um from straps above it.
+
+Verification
+------------
+
+The model comes first. ``tests/model/test_model.py`` checks it against a key-by-key scalar reference and
+in directed cases (scores one step below an integer, rises of the maximum by 31 and more, equal scores,
+INT8 extremes, duplicate table entries and the order check), runs the bound check, and fails if the
+committed vectors differ from what the generator writes. We run it with ``python3 -m pytest tests/model``.
+
+The testbench reads the vectors in ``tests/cases/`` that ``model/gen_cases.py`` writes, one folder per case
+set, with a description of the files beside them. It checks every drained row bit-exactly, the sticky
+errors, the port-level figure L, and prints ``FIGURE patch_head_cycles N`` from its sustained workload (256
+with sixteen lanes). Its runs are ``workload``, ``burst_table``, ``reset_core``, ``reset_ring``,
+``reset_both``, ``backpressure``, ``extremes``, ``duplicates``, ``reversed``, ``ring_config`` and
+``latency``. The design review table lists which run covers which hazard.
