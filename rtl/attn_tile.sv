@@ -1,0 +1,259 @@
+// Query-lane tile: one query row against the broadcast key stream, with its softmax accumulators.
+module attn_tile
+  import attn_pkg::*;
+(
+  input  logic                   core_clk,
+  input  logic                   rst_n,
+
+  input  logic                   kv_valid,
+  input  logic                   kv_pass_first,
+  input  logic                   kv_group_last,
+  input  logic                   kv_pass_last,
+  input  logic [ROW_W-1:0]       kv_key,
+  input  logic [ROW_W-1:0]       kv_value,
+
+  input  logic                   q_load,
+  input  logic [ROW_W-1:0]       q_row,
+  input  logic [SCALE_W-1:0]     q_scale,
+
+  input  logic [1:0]             res_beat,
+  output logic [4*ACC_W-1:0]     res_acc,
+  output logic [SUM_W-1:0]       res_sum,
+
+  input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TILE_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TILE_CHAINS-1:0] scan_out
+);
+
+  // Cycles from the tile input register (cycle 5) to the accumulator update (cycle 23)
+  localparam int TILE_LATENCY = 18;
+
+  // RESET TREE
+  // Only control flops take the reset. It is registered once and fanned out through four copies.
+  localparam int RESET_COPIES = 4;
+
+  logic                    reset_n_in;
+  logic [RESET_COPIES-1:0] reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n_in <= rst_n;
+  end
+
+  for (genvar c = 0; c < RESET_COPIES; c++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      reset_n[c] <= reset_n_in;
+    end
+  end
+
+  // TILE INPUT REGISTERS (stage 5)
+  logic                key_valid;
+  logic                key_pass_first;
+  logic                key_group_last;
+  logic                key_pass_last;
+  logic [ROW_W-1:0]    key;
+  logic [ROW_W-1:0]    value;
+  logic                query_load;
+  logic [ROW_W-1:0]    query_row;
+  logic [SCALE_W-1:0]  query_scale;
+  logic [DIM/2-1:0]    query_select;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n[0]) begin
+      key_valid      <= 1'b0;
+      key_pass_first <= 1'b0;
+      key_group_last <= 1'b0;
+      key_pass_last  <= 1'b0;
+      query_load     <= 1'b0;
+    end else begin
+      key_valid      <= kv_valid;
+      key_pass_first <= kv_pass_first;
+      key_group_last <= kv_group_last;
+      key_pass_last  <= kv_pass_last;
+      query_load     <= q_load;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    key         <= kv_key;
+    value       <= kv_value;
+    query_row   <= q_row;
+    query_scale <= q_scale;
+  end
+
+  // The query operand select is a second capture of kv_pass_first, copied because it drives 128 muxes.
+  for (genvar c = 0; c < DIM/2; c++) begin : g_query_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      query_select[c] <= kv_pass_first;
+    end
+  end
+
+  // MARK PIPELINE (stages 6 to 22)
+  // Marks are qualified by kv_valid here. Keys of a pass arrive on consecutive cycles, so the
+  // previous key's group-last mark makes this key a group's first.
+  logic        swap;
+  logic [21:6] pass_first;
+  logic [18:6] group_first;
+  logic [10:6] group_last;
+  logic [22:6] pass_last;
+
+  assign swap = key_valid & key_pass_first;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n[1]) begin
+      pass_first <= '0;
+    end else begin
+      pass_first <= {pass_first[20:6], swap};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n[2]) begin
+      group_first <= '0;
+      group_last  <= '0;
+    end else begin
+      group_first <= {group_first[17:6], key_valid & (key_pass_first | group_last[6])};
+      group_last  <= {group_last[9:6], key_valid & key_group_last};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n[3]) begin
+      pass_last <= '0;
+    end else begin
+      pass_last <= {pass_last[21:6], key_valid & key_pass_last};
+    end
+  end
+
+  // SHADOW QUERY
+  logic               shadow_clock;
+  logic [ROW_W-1:0]   query_next;
+  logic [SCALE_W-1:0] scale_next;
+
+  attn_clock_gate u_shadow_gate (
+    .clock       (core_clk),
+    .enable      (query_load),
+    .test_enable (scan_en),
+    .gated_clock (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
+    query_next <= query_row;
+    scale_next <= query_scale;
+  end
+
+  // ACTIVE QUERY
+  // The shadow moves in on the edge that ends a pass's first key at stage 5.
+  logic               active_clock;
+  logic [ROW_W-1:0]   query_active;
+  logic [SCALE_W-1:0] scale_active;
+
+  attn_clock_gate u_active_gate (
+    .clock       (core_clk),
+    .enable      (swap),
+    .test_enable (scan_en),
+    .gated_clock (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    query_active <= query_next;
+    scale_active <= scale_next;
+  end
+
+  // DATAPATH
+  logic signed [SCORE_W-1:0]  score;
+  logic signed [T_W-1:0]      scaled;
+  logic signed [T_W-1:0]      scaled_late;
+  logic signed [MAX_W-1:0]    max_group;
+  logic [SHIFT_W-1:0]         rescale_group;
+  logic [4:0][P_W-1:0]        probability;
+  logic [SHIFT_W-1:0]         rescale;
+  logic [DIM-1:0][ACC_W-1:0]  acc_next;
+  logic [SUM_W-1:0]           sum_next;
+
+  attn_tile_score u_score (
+    .core_clk     (core_clk),
+    .key          (key),
+    .query_active (query_active),
+    .query_next   (query_next),
+    .query_select (query_select),
+    .score        (score)
+  );
+
+  attn_tile_scale u_scale (
+    .core_clk     (core_clk),
+    .score        (score),
+    .scale_active (scale_active),
+    .pass_first   (pass_first[7]),
+    .scaled       (scaled)
+  );
+
+  attn_tile_max u_max (
+    .core_clk     (core_clk),
+    .scaled       (scaled),
+    .pass_first   (pass_first[10]),
+    .group_first  (group_first[10]),
+    .group_last   (group_last[10]),
+    .scaled_late  (scaled_late),
+    .max_group    (max_group),
+    .rescale      (rescale_group)
+  );
+
+  attn_tile_exp2 u_exp2 (
+    .core_clk      (core_clk),
+    .scaled        (scaled_late),
+    .group_first   (group_first[18]),
+    .max_group     (max_group),
+    .rescale_group (rescale_group),
+    .probability   (probability),
+    .rescale       (rescale)
+  );
+
+  attn_tile_accum u_accum (
+    .core_clk     (core_clk),
+    .probability  (probability),
+    .rescale      (rescale),
+    .pass_first   (pass_first[21]),
+    .value        (value),
+    .acc_next     (acc_next),
+    .sum_next     (sum_next)
+  );
+
+  attn_tile_result u_result (
+    .core_clk     (core_clk),
+    .scan_en      (scan_en),
+    .hold_load    (pass_last[22]),
+    .acc_next     (acc_next),
+    .sum_next     (sum_next),
+    .res_beat     (res_beat),
+    .res_acc      (res_acc),
+    .res_sum      (res_sum)
+  );
+
+  // SCAN
+  // Scan flops and chains are inserted by the flow, which connects scan_in and scan_out.
+  assign scan_out = '0;
+
+  // FIXED LATENCY
+  // A pass's last key captured in the tile input register on edge E writes the hold register, with
+  // its own accumulator update, on edge E + 18. The count below is seen one edge before that write.
+  logic [4:0] since_pass_last;
+
+  always_ff @(posedge core_clk) begin
+    if (key_valid & key_pass_last) begin
+      since_pass_last <= 5'd1;
+    end else if (since_pass_last != '1) begin
+      since_pass_last <= since_pass_last + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pass_last[22]) begin
+      latency_check: assert (since_pass_last == 5'(TILE_LATENCY - 1));
+    end
+  end
+
+endmodule

@@ -1,0 +1,79 @@
+// Base-2 exponent of the scaled score less the group maximum, by table and linear interpolation.
+module attn_tile_exp2
+  import attn_pkg::*;
+(
+  input  logic                      core_clk,
+  input  logic signed [T_W-1:0]     scaled,          // stage 18
+  input  logic                      group_first,     // stage 18 mark
+  input  logic signed [MAX_W-1:0]   max_group,
+  input  logic [SHIFT_W-1:0]        rescale_group,
+  output logic [4:0][P_W-1:0]       probability,     // stage 21, four copies for the products and one for the sum
+  output logic [SHIFT_W-1:0]        rescale          // stage 21, zero except at a group's first key
+);
+
+  localparam int SLOPE_W = 9;
+
+  // 4096 * 2^(i/16) rounded, for i = 0 to 15, and the step to the next entry (8192 after the last)
+  localparam logic [P_W-1:0] BASE [16] = '{
+    13'd4096, 13'd4277, 13'd4467, 13'd4664, 13'd4871, 13'd5087, 13'd5312, 13'd5547,
+    13'd5793, 13'd6049, 13'd6317, 13'd6597, 13'd6889, 13'd7194, 13'd7512, 13'd7845
+  };
+  localparam logic [SLOPE_W-1:0] SLOPE [16] = '{
+    9'd181, 9'd190, 9'd197, 9'd207, 9'd216, 9'd225, 9'd235, 9'd246,
+    9'd256, 9'd268, 9'd280, 9'd292, 9'd305, 9'd318, 9'd333, 9'd347
+  };
+
+  // SPLIT AND TABLE READ (stage 19)
+  // The integer distance below the maximum becomes the shift of p, saturated at 31.
+  logic [MAX_W-1:0]   distance;
+  logic [3:0]         index;
+  logic [SHIFT_W-1:0] shift_19;
+  logic [3:0]         step_19;
+  logic [P_W-1:0]     base_19;
+  logic [SLOPE_W-1:0] slope_19;
+  logic [SHIFT_W-1:0] rescale_19;
+
+  assign distance = max_group - scaled[T_W-1:TFRAC];
+  assign index    = scaled[TFRAC-1:TFRAC-4];
+
+  always_ff @(posedge core_clk) begin
+    shift_19   <= (|distance[MAX_W-1:SHIFT_W]) ? '1 : distance[SHIFT_W-1:0];
+    step_19    <= scaled[3:0];
+    base_19    <= BASE[index];
+    slope_19   <= SLOPE[index];
+    rescale_19 <= group_first ? rescale_group : '0;
+  end
+
+  // INTERPOLATION (stage 20)
+  // The product is truncated, so the value stays below 8192 and p never wraps.
+  logic [SLOPE_W+3:0] slope_step;
+  logic [P_W-1:0]     value_20;
+  logic [SHIFT_W-1:0] shift_20;
+  logic [SHIFT_W-1:0] rescale_20;
+
+  assign slope_step = slope_19 * step_19;
+
+  always_ff @(posedge core_clk) begin
+    value_20   <= base_19 + P_W'(slope_step >> 4);
+    shift_20   <= shift_19;
+    rescale_20 <= rescale_19;
+  end
+
+  // SHIFT TO P (stage 21)
+  // p is shifted once and registered in five copies, so that no copy drives more than four multipliers.
+  logic [P_W-1:0] probability_next;
+
+  assign probability_next = value_20 >> shift_20;
+
+  for (genvar c = 0; c < 5; c++) begin : g_probability
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      probability[c] <= probability_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rescale <= rescale_20;
+  end
+
+endmodule
