@@ -45,9 +45,11 @@ module attn_tile_accum
   logic [SUM_W-1:0]        sum;
 
   for (genvar d = 0; d < DIM; d++) begin : g_accumulator
+    logic signed [ACC_W-1:0] acc_shifted;
     logic signed [ACC_W-1:0] acc_kept;
 
-    assign acc_kept    = clear_copy[d] ? '0 : acc[d] >>> rescale_copy[d];
+    assign acc_shifted = acc[d] >>> rescale_copy[d];
+    assign acc_kept    = clear_copy[d] ? '0 : acc_shifted;
     assign acc_next[d] = acc_kept + ACC_W'(product[d]);
 
     always_ff @(posedge core_clk) begin
