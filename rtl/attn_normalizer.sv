@@ -1,0 +1,221 @@
+// Result collection from the tile hold registers, division by the softmax sum and output row writes.
+module attn_normalizer
+  import attn_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // PASS INFORMATION FROM THE GATHER
+  input  logic                            info_write,
+  input  logic [LANE_W-1:0]               info_lane,
+  input  logic [POINT_W-1:0]              info_point,
+  input  logic                            info_lane_valid,
+  input  logic                            info_buf,
+  input  logic                            info_head_last,
+
+  // TILE RESULTS
+  input  logic                            res_start,
+  output logic [LANES-1:0][1:0]           res_beat,
+  input  logic [LANES-1:0][4*ACC_W-1:0]   res_acc,
+  input  logic [LANES-1:0][SUM_W-1:0]     res_sum,
+
+  // OUTPUT ROW WRITES
+  output logic [1:0]                      o_we,
+  output logic [7:0]                      o_addr,
+  output logic [ROW_W-1:0]                o_wdata,
+  output logic                            row_written,
+  output logic                            row_written_buf,
+  output logic [POINT_W-1:0]              row_written_point,
+  output logic                            head_done,
+  output logic                            head_done_buf
+);
+
+  localparam int BANKS    = 3;
+  localparam int BEATS    = LANES * 4;
+  localparam int STEP_W   = LANE_W + 2;
+  localparam int DIV_LAG  = 5;
+
+  // PASS INFORMATION
+  // A pass's lane points are written during the gather in the pass before it and read until its
+  // last row is written, about 190 cycles later, so three banks rotate.
+  logic [1:0]                  info_write_bank_q;
+  logic [1:0]                  info_read_bank_q;
+  logic [POINT_W-1:0]          info_point_q [BANKS][LANES];
+  logic [LANES-1:0]            info_valid_q [BANKS];
+  logic [BANKS-1:0]            bank_buf_q;
+  logic [BANKS-1:0]            bank_last_q;
+
+  function automatic logic [1:0] next_bank(input logic [1:0] bank);
+    return (bank == 2'(BANKS - 1)) ? 2'd0 : bank + 2'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (info_write) begin
+      info_point_q[info_write_bank_q][info_lane] <= info_point;
+      info_valid_q[info_write_bank_q][info_lane] <= info_lane_valid;
+      bank_buf_q[info_write_bank_q]              <= info_buf;
+      bank_last_q[info_write_bank_q]             <= info_head_last;
+    end
+  end
+
+  // RESULT SCHEDULE
+  // Step m reads beat m % 4 of lane m / 4. The tile samples its hold register for step m
+  // RESULT_LAG edges after the res_beat register loads it.
+  logic                        sched_active_q;
+  logic [STEP_W-1:0]           sched_step_q;
+  logic [1:0]                  sched_bank_q;
+  logic                        sched_go;
+  logic [STEP_W-1:0]           sched_step;
+  logic [1:0]                  sched_bank;
+
+  assign sched_go   = res_start | sched_active_q;
+  assign sched_step = res_start ? '0 : sched_step_q;
+  assign sched_bank = res_start ? info_read_bank_q : sched_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sched_active_q    <= 1'b0;
+      sched_step_q      <= '0;
+      sched_bank_q      <= '0;
+      info_write_bank_q <= '0;
+      info_read_bank_q  <= '0;
+    end else begin
+      sched_active_q <= sched_go & (sched_step != STEP_W'(BEATS - 1));
+      sched_step_q   <= sched_step + STEP_W'(1);
+      sched_bank_q   <= sched_bank;
+      if (res_start) begin
+        info_read_bank_q <= next_bank(info_read_bank_q);
+      end
+      if (info_write & (info_lane == LANE_W'(LANES - 1))) begin
+        info_write_bank_q <= next_bank(info_write_bank_q);
+      end
+    end
+  end
+
+  // Beat select to the tiles, one copy per half
+  logic [1:0][1:0]             beat_q;
+
+  for (genvar h = 0; h < 2; h++) begin : g_beat_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat_q[h] <= sched_step[1:0];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_beat
+    assign res_beat[l] = beat_q[l / (LANES / 2)];
+  end
+
+  // Step tags travel alongside the tiles' result path
+  logic [RESULT_LAG:0]         tag_valid_q;
+  logic [STEP_W-1:0]           tag_step_q [RESULT_LAG+1];
+  logic [1:0]                  tag_bank_q [RESULT_LAG+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid_q <= '0;
+    end else begin
+      tag_valid_q <= {tag_valid_q[RESULT_LAG-1:0], sched_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_step_q[0] <= sched_step;
+    tag_bank_q[0] <= sched_bank;
+    for (int s = 1; s <= RESULT_LAG; s++) begin
+      tag_step_q[s] <= tag_step_q[s-1];
+      tag_bank_q[s] <= tag_bank_q[s-1];
+    end
+  end
+
+  // LANE SELECT
+  logic [LANE_W-1:0]           select_lane;
+  logic [3:0][ACC_W-1:0]       sel_acc_q;
+  logic [SUM_W-1:0]            sel_sum_q;
+
+  assign select_lane = tag_step_q[RESULT_LAG][STEP_W-1:2];
+
+  always_ff @(posedge clk) begin
+    sel_acc_q <= res_acc[select_lane];
+    sel_sum_q <= res_sum[select_lane];
+  end
+
+  // DIVISION
+  logic [3:0][7:0]             quotient;
+
+  attn_divider u_divider (
+    .clk      (clk),
+    .acc      (sel_acc_q),
+    .sum      (sel_sum_q),
+    .quotient (quotient)
+  );
+
+  logic [DIV_LAG:0]            div_valid_q;
+  logic [STEP_W-1:0]           div_step_q [DIV_LAG+1];
+  logic [1:0]                  div_bank_q [DIV_LAG+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      div_valid_q <= '0;
+    end else begin
+      div_valid_q <= {div_valid_q[DIV_LAG-1:0], tag_valid_q[RESULT_LAG]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    div_step_q[0] <= tag_step_q[RESULT_LAG];
+    div_bank_q[0] <= tag_bank_q[RESULT_LAG];
+    for (int s = 1; s <= DIV_LAG; s++) begin
+      div_step_q[s] <= div_step_q[s-1];
+      div_bank_q[s] <= div_bank_q[s-1];
+    end
+  end
+
+  // ROW ASSEMBLY AND WRITE
+  // Beat b fills bytes 4b to 4b + 3 of the write data register, and beat 3 writes the row at the
+  // point index that the pass carried from its gather.
+  logic                        row_valid;
+  logic [1:0]                  row_beat;
+  logic [LANE_W-1:0]           row_lane;
+  logic [1:0]                  row_bank;
+  logic                        row_complete;
+  logic                        row_lane_valid;
+  logic                        row_buf;
+  logic [POINT_W-1:0]          row_point;
+
+  assign row_valid      = div_valid_q[DIV_LAG];
+  assign row_beat       = div_step_q[DIV_LAG][1:0];
+  assign row_lane       = div_step_q[DIV_LAG][STEP_W-1:2];
+  assign row_bank       = div_bank_q[DIV_LAG];
+  assign row_complete   = row_valid & (row_beat == 2'd3);
+  assign row_lane_valid = info_valid_q[row_bank][row_lane];
+  assign row_buf        = bank_buf_q[row_bank];
+  assign row_point      = info_point_q[row_bank][row_lane];
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      o_wdata[32*row_beat +: 32] <= quotient;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      o_we        <= '0;
+      row_written <= 1'b0;
+      head_done   <= 1'b0;
+    end else begin
+      o_we[0]     <= row_complete & row_lane_valid & !row_buf;
+      o_we[1]     <= row_complete & row_lane_valid & row_buf;
+      row_written <= row_complete & row_lane_valid;
+      head_done   <= row_complete & (row_lane == LANE_W'(LANES - 1)) & bank_last_q[row_bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    o_addr            <= row_point;
+    row_written_buf   <= row_buf;
+    row_written_point <= row_point;
+    head_done_buf     <= row_buf;
+  end
+
+endmodule

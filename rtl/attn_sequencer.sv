@@ -1,0 +1,478 @@
+// Head frames, key stream and query gather, with the V delay line and the result timing.
+module attn_sequencer
+  import attn_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // HEAD QUEUE
+  input  logic                 run_valid,
+  input  logic                 run_buf,
+  input  logic [SCALE_W-1:0]   run_scale,
+  input  logic                 run_order,
+  input  logic                 cfg_order_check,
+  output logic                 head_start,
+  output logic                 head_start_buf,
+  output logic                 tbl_release,
+  output logic                 tbl_release_buf,
+  output logic                 qkv_release,
+  output logic                 qkv_release_buf,
+  output logic                 order_error,
+
+  // SRAM READS
+  output logic [1:0]           t_ce,
+  output logic [SLOT_W-1:0]    t_addr,
+  input  logic [TWORD_W-1:0]   t_rdata0,
+  input  logic [TWORD_W-1:0]   t_rdata1,
+  output logic [1:0]           q_ce,
+  output logic [7:0]           q_addr,
+  output logic [1:0]           k_ce,
+  output logic [7:0]           k_addr,
+  output logic [1:0]           v_ce,
+  output logic [7:0]           v_addr,
+
+  // KEY MARKS, WITH THE K READ ADDRESS
+  output logic                 key_valid,
+  output logic                 key_buf,
+  output logic                 key_pass_first,
+  output logic                 key_group_last,
+  output logic                 key_pass_last,
+
+  // V BUFFER, WITH THE V READ ADDRESS
+  output logic                 value_buf,
+
+  // QUERY GATHER, WITH THE Q READ ADDRESS
+  output logic                 query_valid,
+  output logic                 query_buf,
+  output logic [LANE_W-1:0]    query_lane,
+  output logic [SCALE_W-1:0]   query_scale,
+  output logic                 query_lane_valid,
+  output logic                 query_head_last,
+
+  // RESULT SCHEDULE
+  output logic                 res_start
+);
+
+  localparam int PASS_W       = (PASSES > 1) ? $clog2(PASSES) : 1;
+  localparam int PATCH_W      = (PATCHES > 1) ? $clog2(PATCHES) : 1;
+  localparam int GATHER_FIRST = PATCH / 2;
+  localparam int DECIDE       = GATHER_FIRST - 1;
+  localparam int ENTRY_W      = POINT_W + 1;
+  // The top loads res_beat for lane 0, beat 0 on edge 23 + 1 - RESULT_LAG after the last key's
+  // permutation read, so that the tile's result register samples the hold register on edge 24.
+  localparam int RES_DELAY    = 6 - RESULT_LAG;
+
+  // FRAMES
+  // A frame is 64 cycles. A key frame issues the keys of one pass, and in cycles 32 onwards every
+  // frame gathers the queries of the pass that the next frame issues. The prologue of a head
+  // started from idle is a frame without keys that begins at cycle 32.
+  logic                 run_q;
+  logic [5:0]           cycle_q;
+  logic                 frame_keys_q;
+  logic [PATCH_W-1:0]   frame_patch_q;
+  logic [PASS_W-1:0]    frame_pass_q;
+  logic                 frame_buf_q;
+  logic                 frame_order_q;
+  logic                 frame_check_q;
+  logic                 frame_last_q;
+
+  logic                 gather_valid_q;
+  logic [PATCH_W-1:0]   gather_patch_q;
+  logic [PASS_W-1:0]    gather_pass_q;
+  logic                 gather_buf_q;
+  logic                 gather_order_q;
+  logic                 gather_check_q;
+  logic                 gather_last_q;
+  logic [SCALE_W-1:0]   gather_scale_q;
+
+  logic                 start;
+  logic                 decide;
+  logic [PATCH_W-1:0]   next_patch;
+  logic [PASS_W-1:0]    next_pass;
+
+  assign decide = run_q & (cycle_q == 6'(DECIDE));
+  assign start  = run_valid & !head_start & (!run_q | (decide & frame_keys_q & frame_last_q));
+
+  always_comb begin
+    next_patch = frame_patch_q;
+    next_pass  = frame_pass_q + PASS_W'(1);
+    if (frame_pass_q == PASS_W'(PASSES - 1)) begin
+      next_patch = frame_patch_q + PATCH_W'(1);
+      next_pass  = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q          <= 1'b0;
+      cycle_q        <= '0;
+      frame_keys_q   <= 1'b0;
+      gather_valid_q <= 1'b0;
+      head_start     <= 1'b0;
+    end else begin
+      head_start <= start;
+      if (!run_q) begin
+        if (start) begin
+          run_q          <= 1'b1;
+          cycle_q        <= 6'(GATHER_FIRST);
+          frame_keys_q   <= 1'b0;
+          gather_valid_q <= 1'b1;
+        end
+      end else begin
+        cycle_q <= cycle_q + 6'd1;
+        if (decide) begin
+          gather_valid_q <= start | (frame_keys_q & !frame_last_q);
+        end
+        if (cycle_q == 6'(PATCH - 1)) begin
+          frame_keys_q <= gather_valid_q;
+          run_q        <= gather_valid_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      head_start_buf <= run_buf;
+      gather_patch_q <= '0;
+      gather_pass_q  <= '0;
+      gather_buf_q   <= run_buf;
+      gather_order_q <= run_order;
+      gather_check_q <= cfg_order_check;
+      gather_scale_q <= run_scale;
+      gather_last_q  <= (PATCHES == 1) && (PASSES == 1);
+    end else if (decide) begin
+      gather_patch_q <= next_patch;
+      gather_pass_q  <= next_pass;
+      gather_last_q  <= (next_patch == PATCH_W'(PATCHES - 1)) & (next_pass == PASS_W'(PASSES - 1));
+    end
+    if (run_q & (cycle_q == 6'(PATCH - 1))) begin
+      frame_patch_q <= gather_patch_q;
+      frame_pass_q  <= gather_pass_q;
+      frame_buf_q   <= gather_buf_q;
+      frame_order_q <= gather_order_q;
+      frame_check_q <= gather_check_q;
+      frame_last_q  <= gather_last_q;
+    end
+  end
+
+  // KEY ISSUE (edge -1)
+  logic                 key_issue;
+  logic                 key_from_table;
+
+  assign key_issue      = run_q & frame_keys_q;
+  assign key_from_table = frame_pass_q == '0;
+
+  logic                 k0_valid_q;
+  logic [5:0]           k0_key_q;
+  logic                 k0_table_q;
+  logic                 k0_buf_q;
+  logic                 k0_order_q;
+  logic                 k0_first_q;
+  logic                 k0_group_last_q;
+  logic                 k0_pass_last_q;
+  logic                 k0_head_last_q;
+  logic                 k0_check_q;
+  logic                 k0_table_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k0_valid_q <= 1'b0;
+    end else begin
+      k0_valid_q <= key_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k0_key_q        <= cycle_q;
+    k0_table_q      <= key_from_table;
+    k0_buf_q        <= frame_buf_q;
+    k0_order_q      <= frame_order_q;
+    k0_first_q      <= cycle_q == 6'd0;
+    k0_group_last_q <= cycle_q[2:0] == 3'(GROUP - 1);
+    k0_pass_last_q  <= cycle_q == 6'(PATCH - 1);
+    k0_head_last_q  <= frame_last_q & (cycle_q == 6'(PATCH - 1));
+    k0_check_q      <= frame_check_q & !frame_order_q & key_from_table & (cycle_q != 6'd0);
+    k0_table_last_q <= key_from_table & (frame_patch_q == PATCH_W'(PATCHES - 1)) & (cycle_q == 6'(PATCH - 1));
+  end
+
+  // GATHER ISSUE (edge G - 1)
+  logic                 gather_issue;
+  logic [5:0]           gather_lane;
+  logic                 gather_from_table;
+  logic [6:0]           gather_within;
+
+  assign gather_lane       = cycle_q - 6'(GATHER_FIRST);
+  assign gather_issue      = run_q & gather_valid_q & (cycle_q >= 6'(GATHER_FIRST)) & (cycle_q < 6'(GATHER_FIRST + LANES));
+  assign gather_from_table = gather_pass_q == '0;
+  assign gather_within     = 7'(gather_pass_q) * 7'(LANES) + 7'(gather_lane);
+
+  logic                 g0_valid_q;
+  logic                 g0_table_q;
+  logic [5:0]           g0_slot_q;
+  logic [LANE_W-1:0]    g0_lane_q;
+  logic                 g0_lane_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g0_valid_q <= 1'b0;
+    end else begin
+      g0_valid_q <= gather_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g0_table_q      <= gather_from_table;
+    g0_slot_q       <= gather_within[5:0];
+    g0_lane_q       <= gather_lane[LANE_W-1:0];
+    g0_lane_valid_q <= gather_within < 7'(PATCH);
+  end
+
+  // TABLE READ REGISTERS
+  // Key reads of pass 0 and gather reads of a next pass 0 fall in frames of different passes, so
+  // they never meet on one macro.
+  logic                 key_table_read;
+  logic                 gather_table_read;
+
+  assign key_table_read    = key_issue & key_from_table;
+  assign gather_table_read = gather_issue & gather_from_table;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_ce <= '0;
+    end else begin
+      t_ce[0] <= key_table_read & !frame_buf_q | gather_table_read & !gather_buf_q;
+      t_ce[1] <= key_table_read & frame_buf_q | gather_table_read & gather_buf_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_table_read) begin
+      t_addr <= {frame_patch_q, cycle_q};
+    end else begin
+      t_addr <= {gather_patch_q, gather_lane};
+    end
+  end
+
+  // INDEX CAPTURE
+  // Pass 0 of a patch records every key's point index and buffer by key number. Later passes read
+  // their keys from it, and the gather reads the queries of passes 1 onwards.
+  logic [ENTRY_W-1:0]   capture_q [PATCH];
+  logic [ENTRY_W-1:0]   k1_capture_q;
+  logic [POINT_W-1:0]   g1_capture_q;
+
+  // PERMUTATION READ (edge 0)
+  logic                 k1_valid_q;
+  logic [5:0]           k1_key_q;
+  logic                 k1_table_q;
+  logic                 k1_buf_q;
+  logic                 k1_order_q;
+  logic                 k1_first_q;
+  logic                 k1_group_last_q;
+  logic                 k1_pass_last_q;
+  logic                 k1_head_last_q;
+  logic                 k1_check_q;
+  logic                 k1_table_last_q;
+  logic                 g1_valid_q;
+  logic                 g1_table_q;
+  logic [LANE_W-1:0]    g1_lane_q;
+  logic                 g1_lane_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k1_valid_q <= 1'b0;
+      g1_valid_q <= 1'b0;
+    end else begin
+      k1_valid_q <= k0_valid_q;
+      g1_valid_q <= g0_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k1_key_q        <= k0_key_q;
+    k1_table_q      <= k0_table_q;
+    k1_buf_q        <= k0_buf_q;
+    k1_order_q      <= k0_order_q;
+    k1_first_q      <= k0_first_q;
+    k1_group_last_q <= k0_group_last_q;
+    k1_pass_last_q  <= k0_pass_last_q;
+    k1_head_last_q  <= k0_head_last_q;
+    k1_check_q      <= k0_check_q;
+    k1_table_last_q <= k0_table_last_q;
+    k1_capture_q    <= capture_q[k0_key_q];
+    g1_table_q      <= g0_table_q;
+    g1_lane_q       <= g0_lane_q;
+    g1_lane_valid_q <= g0_lane_valid_q;
+    g1_capture_q    <= capture_q[g0_slot_q][POINT_W-1:0];
+  end
+
+  // POINT INDEX (edge 1)
+  logic [TWORD_W-1:0]   key_word;
+  logic [15:0]          gather_word;
+  logic [POINT_W-1:0]   key_point;
+  logic                 key_point_buf;
+  logic [POINT_W-1:0]   gather_point;
+
+  assign key_word      = k1_buf_q ? t_rdata1 : t_rdata0;
+  assign gather_word   = gather_buf_q ? t_rdata1[15:0] : t_rdata0[15:0];
+  assign key_point     = !k1_table_q ? k1_capture_q[POINT_W-1:0] :
+                         k1_order_q ? key_word[7:0] : key_word[15:8];
+  assign key_point_buf = k1_table_q ? k1_buf_q : k1_capture_q[POINT_W];
+  assign gather_point  = !g1_table_q ? g1_capture_q :
+                         gather_order_q ? gather_word[7:0] : gather_word[15:8];
+
+  logic                 k2_valid_q;
+  logic [5:0]           k2_key_q;
+  logic                 k2_table_q;
+  logic                 k2_pass_last_q;
+  logic                 k2_head_last_q;
+  logic                 k2_check_q;
+  logic [15:0]          k2_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k2_valid_q  <= 1'b0;
+      k_ce        <= '0;
+      q_ce        <= '0;
+      query_valid <= 1'b0;
+      tbl_release <= 1'b0;
+    end else begin
+      k2_valid_q  <= k1_valid_q;
+      k_ce[0]     <= k1_valid_q & !key_point_buf;
+      k_ce[1]     <= k1_valid_q & key_point_buf;
+      q_ce[0]     <= g1_valid_q & !gather_buf_q;
+      q_ce[1]     <= g1_valid_q & gather_buf_q;
+      query_valid <= g1_valid_q;
+      tbl_release <= k1_valid_q & k1_table_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_addr           <= key_point;
+    key_buf          <= key_point_buf;
+    key_pass_first   <= k1_first_q;
+    key_group_last   <= k1_group_last_q;
+    key_pass_last    <= k1_pass_last_q;
+    k2_key_q         <= k1_key_q;
+    k2_table_q       <= k1_table_q;
+    k2_pass_last_q   <= k1_pass_last_q;
+    k2_head_last_q   <= k1_head_last_q;
+    k2_check_q       <= k1_check_q;
+    k2_tag_q         <= key_word[31:16];
+    tbl_release_buf  <= k1_buf_q;
+    q_addr           <= gather_point;
+    query_buf        <= gather_buf_q;
+    query_lane       <= g1_lane_q;
+    query_scale      <= gather_scale_q;
+    query_lane_valid <= g1_lane_valid_q;
+    query_head_last  <= gather_last_q;
+  end
+
+  assign key_valid = k2_valid_q;
+
+  // CAPTURE WRITE AND ORDER CHECK (edge 2)
+  logic [15:0]          prev_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (k2_valid_q & k2_table_q) begin
+      capture_q[k2_key_q] <= {key_buf, k_addr};
+      prev_tag_q          <= k2_tag_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_error <= 1'b0;
+    end else begin
+      order_error <= k2_valid_q & k2_check_q & (k2_tag_q < prev_tag_q);
+    end
+  end
+
+  // V DELAY LINE (edges 2 to 16)
+  localparam int V_STAGES = V_DELAY - 1;
+
+  logic [V_STAGES:1]    vd_valid_q;
+  logic [V_STAGES:1]    vd_buf_q;
+  logic [V_STAGES:1]    vd_pass_last_q;
+  logic [V_STAGES:1]    vd_head_last_q;
+  logic [POINT_W-1:0]   vd_point_q [1:V_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vd_valid_q <= '0;
+    end else begin
+      vd_valid_q <= {vd_valid_q[V_STAGES-1:1], k2_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vd_buf_q       <= {vd_buf_q[V_STAGES-1:1], key_buf};
+    vd_pass_last_q <= {vd_pass_last_q[V_STAGES-1:1], k2_pass_last_q};
+    vd_head_last_q <= {vd_head_last_q[V_STAGES-1:1], k2_head_last_q};
+    for (int s = V_STAGES; s > 1; s--) begin
+      vd_point_q[s] <= vd_point_q[s-1];
+    end
+    vd_point_q[1] <= k_addr;
+  end
+
+  // V READ REGISTERS (edge 17)
+  logic                 v_pass_last_q;
+  logic                 v_head_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v_ce          <= '0;
+      v_pass_last_q <= 1'b0;
+      v_head_last_q <= 1'b0;
+    end else begin
+      v_ce[0]       <= vd_valid_q[V_STAGES] & !vd_buf_q[V_STAGES];
+      v_ce[1]       <= vd_valid_q[V_STAGES] & vd_buf_q[V_STAGES];
+      v_pass_last_q <= vd_valid_q[V_STAGES] & vd_pass_last_q[V_STAGES];
+      v_head_last_q <= vd_valid_q[V_STAGES] & vd_head_last_q[V_STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v_addr    <= vd_point_q[V_STAGES];
+    value_buf <= vd_buf_q[V_STAGES];
+  end
+
+  // RELEASE OF Q, K AND V (edge 18)
+  // The head's last V read is sampled by the macro on this edge, so the fabric may write the
+  // buffer from the next one on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qkv_release <= 1'b0;
+    end else begin
+      qkv_release <= v_head_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    qkv_release_buf <= value_buf;
+  end
+
+  // RESULT START
+  logic [RES_DELAY:1]   res_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_delay_q <= '0;
+    end else begin
+      res_delay_q <= {res_delay_q[RES_DELAY-1:1], v_pass_last_q};
+    end
+  end
+
+  assign res_start = res_delay_q[RES_DELAY];
+
+  // CHECKS
+  // The result schedule starts in cycle KEY_LATENCY + 1 - RESULT_LAG of a pass's last key, which
+  // is what makes the tile's result register sample its hold register on edge KEY_LATENCY + 1.
+  /* verilator lint_off TICKCOUNT */
+  key_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    res_start == $past(k0_valid_q & k0_pass_last_q, KEY_LATENCY + 1 - RESULT_LAG));
+  /* verilator lint_on TICKCOUNT */
+
+  table_port_free: assert property (@(posedge clk) disable iff (!rst_n) !(key_table_read & gather_table_read));
+
+endmodule
