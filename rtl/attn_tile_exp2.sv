@@ -13,16 +13,6 @@ module attn_tile_exp2
 
   localparam int SLOPE_W = 9;
 
-  // 4096 * 2^(i/16) rounded, for i = 0 to 15, and the step to the next entry (8192 after the last)
-  localparam logic [P_W-1:0] BASE [16] = '{
-    13'd4096, 13'd4277, 13'd4467, 13'd4664, 13'd4871, 13'd5087, 13'd5312, 13'd5547,
-    13'd5793, 13'd6049, 13'd6317, 13'd6597, 13'd6889, 13'd7194, 13'd7512, 13'd7845
-  };
-  localparam logic [SLOPE_W-1:0] SLOPE [16] = '{
-    9'd181, 9'd190, 9'd197, 9'd207, 9'd216, 9'd225, 9'd235, 9'd246,
-    9'd256, 9'd268, 9'd280, 9'd292, 9'd305, 9'd318, 9'd333, 9'd347
-  };
-
   // SPLIT AND TABLE READ (stage 19)
   // The integer distance below the maximum becomes the shift of p, saturated at 31.
   logic [MAX_W-1:0]   distance;
@@ -36,11 +26,36 @@ module attn_tile_exp2
   assign distance = max_group - scaled[T_W-1:TFRAC];
   assign index    = scaled[TFRAC-1:TFRAC-4];
 
+  // TABLE
+  // Entry i is 4096 * 2^(i/16) rounded, with the step to the next entry (8192 after the last).
+  logic [P_W+SLOPE_W-1:0] entry;
+
+  always_comb begin
+    case (index)
+      4'd0:    entry = {13'd4096, 9'd181};
+      4'd1:    entry = {13'd4277, 9'd190};
+      4'd2:    entry = {13'd4467, 9'd197};
+      4'd3:    entry = {13'd4664, 9'd207};
+      4'd4:    entry = {13'd4871, 9'd216};
+      4'd5:    entry = {13'd5087, 9'd225};
+      4'd6:    entry = {13'd5312, 9'd235};
+      4'd7:    entry = {13'd5547, 9'd246};
+      4'd8:    entry = {13'd5793, 9'd256};
+      4'd9:    entry = {13'd6049, 9'd268};
+      4'd10:   entry = {13'd6317, 9'd280};
+      4'd11:   entry = {13'd6597, 9'd292};
+      4'd12:   entry = {13'd6889, 9'd305};
+      4'd13:   entry = {13'd7194, 9'd318};
+      4'd14:   entry = {13'd7512, 9'd333};
+      default: entry = {13'd7845, 9'd347};
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
     shift_19   <= (|distance[MAX_W-1:SHIFT_W]) ? '1 : distance[SHIFT_W-1:0];
     step_19    <= scaled[3:0];
-    base_19    <= BASE[index];
-    slope_19   <= SLOPE[index];
+    base_19    <= entry[P_W+SLOPE_W-1:SLOPE_W];
+    slope_19   <= entry[SLOPE_W-1:0];
     rescale_19 <= group_first ? rescale_group : '0;
   end
 

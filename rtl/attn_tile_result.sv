@@ -53,19 +53,24 @@ module attn_tile_result
   end
 
   // OUTPUT REGISTERS
-  logic [3:0][ACC_W-1:0] beat_acc;
+  logic [ACC_W-1:0] beat_acc [4];
 
-  always_comb begin
-    beat_acc = '0;
-    for (int i = 0; i < 4; i++) begin
+  for (genvar i = 0; i < 4; i++) begin : g_output
+    always_comb begin
+      beat_acc[i] = '0;
       for (int b = 0; b < BEATS; b++) begin
-        beat_acc[i] = beat_acc[i] | (hold_acc[4*b+i] & {ACC_W{select[i][b]}});
+        if (select[i][b]) begin
+          beat_acc[i] = beat_acc[i] | hold_acc[4*b+i];
+        end
       end
+    end
+
+    always_ff @(posedge core_clk) begin
+      res_acc[ACC_W*i +: ACC_W] <= beat_acc[i];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    res_acc <= beat_acc;
     res_sum <= hold_sum;
   end
 
