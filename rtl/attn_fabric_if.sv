@@ -45,6 +45,7 @@ module attn_fabric_if
   output logic                 run_order,
   input  logic                 head_start,
   input  logic                 head_start_buf,
+  input  logic                 head_keys,
   input  logic                 tbl_release,
   input  logic                 tbl_release_buf,
   input  logic                 qkv_release,
@@ -141,7 +142,7 @@ module attn_fabric_if
   logic [1:0]           qkv_busy_q;      // committed or running, Q/K/V not yet released
   logic [1:0]           tbl_busy_q;      // committed or running, table not yet released
   logic [1:0]           out_busy_q;      // output buffer written or not yet drained
-  logic [1:0]           head_active_q;   // head started and its rows not all written
+  logic [1:0]           head_active_q;   // head issuing keys or its rows not all written
   logic [1:0]           tbl_check_q;     // table check of the head in each output buffer
 
   // DESCRIPTOR STORE
@@ -175,7 +176,6 @@ module attn_fabric_if
   logic                 beat_buf;
   logic [7:0]           beat_row;
   logic                 stage_busy;
-  logic                 write_pending;
   logic                 take_qkv;
   logic                 take_table;
   logic                 take_desc;
@@ -203,7 +203,7 @@ module attn_fabric_if
           end
         end
         TARGET_DESC: begin
-          take_desc = !qkv_busy_q[beat_buf] & !tbl_busy_q[beat_buf] & !stage_busy & !write_pending;
+          take_desc = !qkv_busy_q[beat_buf] & !tbl_busy_q[beat_buf] & !stage_busy;
         end
         default: begin
           take_error = 1'b1;
@@ -239,7 +239,9 @@ module attn_fabric_if
   end
 
   // TABLE STAGING
-  // A table beat waits here and is written one word per cycle, slot 4 * row + word.
+  // A table beat waits here and is written one word per cycle, slot 4 * row + word. A descriptor
+  // waits until the staging register is empty. The last word is then in the write registers, and
+  // the macro takes it at least two edges before a started head can read the table.
   logic                 stage_clock;
   logic [ROW_W-1:0]     stage_data_q;
   logic                 stage_buf_q;
@@ -285,8 +287,6 @@ module attn_fabric_if
     t_addr  <= {stage_row_q, stage_word_q};
     t_wdata <= stage_data_q[TWORD_W*stage_word_q +: TWORD_W];
   end
-
-  assign write_pending = (|t_we) | (|q_we) | (|k_we) | (|v_we);
 
   // RUN QUEUE
   // Doorbells append their buffer. A buffer is in the queue at most once, so two entries do.
@@ -372,16 +372,15 @@ module attn_fabric_if
           tbl_busy_q[b] <= 1'b0;
         end
         if (head_start & (head_start_buf == 1'(b))) begin
-          out_busy_q[b]    <= 1'b1;
+          out_busy_q[b]  <= 1'b1;
+          tbl_check_q[b] <= cfg_table_check;
+        end else if (drain_finish & (drain_entry_q[0] == 1'(b))) begin
+          out_busy_q[b]  <= 1'b0;
+        end
+        if (head_keys & (head_start_buf == 1'(b))) begin
           head_active_q[b] <= 1'b1;
-          tbl_check_q[b]   <= cfg_table_check;
-        end else begin
-          if (drain_finish & (drain_entry_q[0] == 1'(b))) begin
-            out_busy_q[b] <= 1'b0;
-          end
-          if (head_done & (head_done_buf == 1'(b))) begin
-            head_active_q[b] <= 1'b0;
-          end
+        end else if (head_done & (head_done_buf == 1'(b))) begin
+          head_active_q[b] <= 1'b0;
         end
       end
     end
@@ -536,6 +535,8 @@ module attn_fabric_if
   end
 
   // STICKY ERRORS AND STATUS
+  // error_clear is sampled at each head start, like the rest of the configuration.
+  logic                 error_clear_q;
   logic                 order_error_q;
   logic                 table_error_q;
   logic                 addr_error_q;
@@ -543,14 +544,18 @@ module attn_fabric_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      error_clear_q <= 1'b0;
       order_error_q <= 1'b0;
       table_error_q <= 1'b0;
       addr_error_q  <= 1'b0;
       heads_done_q  <= '0;
     end else begin
-      order_error_q <= !cfg_error_clear & (order_error_q | order_error_set);
-      table_error_q <= !cfg_error_clear & (table_error_q | table_error_set);
-      addr_error_q  <= !cfg_error_clear & (addr_error_q | take_error);
+      if (head_start) begin
+        error_clear_q <= cfg_error_clear;
+      end
+      order_error_q <= !error_clear_q & (order_error_q | order_error_set);
+      table_error_q <= !error_clear_q & (table_error_q | table_error_set);
+      addr_error_q  <= !error_clear_q & (addr_error_q | take_error);
       heads_done_q  <= heads_done_q + 16'(drain_finish);
     end
   end

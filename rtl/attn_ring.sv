@@ -41,7 +41,8 @@ module attn_ring (
 
   // SHIFT REGISTERS
   // ring_in enters bit 0 of the configuration shift register, whose bit 15 feeds bit 0 of the
-  // status shift register, whose bit 31 is ring_out. Capture wins over shift.
+  // status shift register, whose bit 31 leaves through the ring_out register. Capture wins over
+  // shift.
   logic        shift_clock;
   logic [15:0] cfg_shift_q;
   logic [31:0] status_shift_q;
@@ -68,7 +69,13 @@ module attn_ring (
     end
   end
 
-  assign ring_out = status_shift_q[31];
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_q) begin
+      ring_out <= 1'b0;
+    end else begin
+      ring_out <= status_shift_q[31];
+    end
+  end
 
   // RING CONFIGURATION REGISTER
   always_ff @(posedge ring_clk) begin

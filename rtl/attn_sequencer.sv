@@ -13,6 +13,7 @@ module attn_sequencer
   input  logic                 cfg_order_check,
   output logic                 head_start,
   output logic                 head_start_buf,
+  output logic                 head_keys,
   output logic                 tbl_release,
   output logic                 tbl_release_buf,
   output logic                 qkv_release,
@@ -63,9 +64,11 @@ module attn_sequencer
   localparam int RES_DELAY    = 6 - RESULT_LAG;
 
   // FRAMES
-  // A frame is 64 cycles. A key frame issues the keys of one pass, and in cycles 32 onwards every
-  // frame gathers the queries of the pass that the next frame issues. The prologue of a head
-  // started from idle is a frame without keys that begins at cycle 32.
+  // A frame is 64 cycles. A key frame issues the keys of one pass, and from cycle 32 it gathers
+  // the queries of the pass that the next frame issues. A head that becomes startable at idle, or
+  // during the last frame of a head after cycle 31, gathers at once and issues its first key 33
+  // cycles after its start, behind a prologue frame without keys. Its first row then leaves the
+  // drain port at the same distance from its doorbell as at idle.
   logic                 run_q;
   logic [5:0]           cycle_q;
   logic                 frame_keys_q;
@@ -75,6 +78,8 @@ module attn_sequencer
   logic                 frame_order_q;
   logic                 frame_check_q;
   logic                 frame_last_q;
+  logic                 late_q;
+  logic [5:0]           resume_q;
 
   logic                 gather_valid_q;
   logic [PATCH_W-1:0]   gather_patch_q;
@@ -85,13 +90,19 @@ module attn_sequencer
   logic                 gather_last_q;
   logic [SCALE_W-1:0]   gather_scale_q;
 
-  logic                 start;
   logic                 decide;
+  logic                 late_window;
+  logic                 start;
+  logic                 late_start;
+  logic                 frame_end;
   logic [PATCH_W-1:0]   next_patch;
   logic [PASS_W-1:0]    next_pass;
 
-  assign decide = run_q & (cycle_q == 6'(DECIDE));
-  assign start  = run_valid & !head_start & (!run_q | (decide & frame_keys_q & frame_last_q));
+  assign decide      = run_q & frame_keys_q & (cycle_q == 6'(DECIDE));
+  assign late_window = run_q & frame_keys_q & frame_last_q & (cycle_q > 6'(DECIDE)) & !gather_valid_q;
+  assign start       = run_valid & !head_start & (!run_q | (decide & frame_last_q) | late_window);
+  assign late_start  = start & late_window;
+  assign frame_end   = run_q & (cycle_q == 6'(PATCH - 1));
 
   always_comb begin
     next_patch = frame_patch_q;
@@ -108,6 +119,7 @@ module attn_sequencer
       cycle_q        <= '0;
       frame_keys_q   <= 1'b0;
       gather_valid_q <= 1'b0;
+      late_q         <= 1'b0;
       head_start     <= 1'b0;
     end else begin
       head_start <= start;
@@ -121,11 +133,22 @@ module attn_sequencer
       end else begin
         cycle_q <= cycle_q + 6'd1;
         if (decide) begin
-          gather_valid_q <= start | (frame_keys_q & !frame_last_q);
+          gather_valid_q <= start | !frame_last_q;
         end
-        if (cycle_q == 6'(PATCH - 1)) begin
-          frame_keys_q <= gather_valid_q;
-          run_q        <= gather_valid_q;
+        if (late_start) begin
+          gather_valid_q <= 1'b1;
+          late_q         <= !frame_end;
+          resume_q       <= 6'(PATCH + DECIDE) - cycle_q;
+        end
+        if (frame_end) begin
+          if (late_q | late_start) begin
+            frame_keys_q <= 1'b0;
+            cycle_q      <= late_q ? resume_q : 6'(GATHER_FIRST);
+            late_q       <= 1'b0;
+          end else begin
+            frame_keys_q <= gather_valid_q;
+            run_q        <= gather_valid_q;
+          end
         end
       end
     end
@@ -146,13 +169,43 @@ module attn_sequencer
       gather_pass_q  <= next_pass;
       gather_last_q  <= (next_patch == PATCH_W'(PATCHES - 1)) & (next_pass == PASS_W'(PASSES - 1));
     end
-    if (run_q & (cycle_q == 6'(PATCH - 1))) begin
+    if (frame_end & !late_q & !late_start) begin
       frame_patch_q <= gather_patch_q;
       frame_pass_q  <= gather_pass_q;
       frame_buf_q   <= gather_buf_q;
       frame_order_q <= gather_order_q;
       frame_check_q <= gather_check_q;
       frame_last_q  <= gather_last_q;
+    end
+  end
+
+  // The busy flag of the status word runs from a head's first key to its last row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_keys <= 1'b0;
+    end else begin
+      head_keys <= frame_end & !late_q & !late_start & gather_valid_q & (gather_patch_q == '0) & (gather_pass_q == '0);
+    end
+  end
+
+  // GATHER WINDOW
+  // Sixteen index reads, one per lane, from the cycle after a decision or a start.
+  logic                 gather_active_q;
+  logic [LANE_W-1:0]    gather_count_q;
+  logic                 gather_go;
+
+  assign gather_go = start | (decide & !frame_last_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_active_q <= 1'b0;
+      gather_count_q  <= '0;
+    end else if (gather_go) begin
+      gather_active_q <= 1'b1;
+      gather_count_q  <= '0;
+    end else if (gather_active_q) begin
+      gather_active_q <= gather_count_q != LANE_W'(LANES - 1);
+      gather_count_q  <= gather_count_q + LANE_W'(1);
     end
   end
 
@@ -173,14 +226,21 @@ module attn_sequencer
   logic                 k0_pass_last_q;
   logic                 k0_head_last_q;
   logic                 k0_check_q;
-  logic                 k0_table_last_q;
 
+  // The table is released with the issue of its last read, so the fabric may take a table beat
+  // in the cycle after that read and write its first word two cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      k0_valid_q <= 1'b0;
+      k0_valid_q  <= 1'b0;
+      tbl_release <= 1'b0;
     end else begin
-      k0_valid_q <= key_issue;
+      k0_valid_q  <= key_issue;
+      tbl_release <= key_issue & key_from_table & (frame_patch_q == PATCH_W'(PATCHES - 1)) & (cycle_q == 6'(PATCH - 1));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tbl_release_buf <= frame_buf_q;
   end
 
   always_ff @(posedge clk) begin
@@ -193,7 +253,6 @@ module attn_sequencer
     k0_pass_last_q  <= cycle_q == 6'(PATCH - 1);
     k0_head_last_q  <= frame_last_q & (cycle_q == 6'(PATCH - 1));
     k0_check_q      <= frame_check_q & !frame_order_q & key_from_table & (cycle_q != 6'd0);
-    k0_table_last_q <= key_from_table & (frame_patch_q == PATCH_W'(PATCHES - 1)) & (cycle_q == 6'(PATCH - 1));
   end
 
   // GATHER ISSUE (edge G - 1)
@@ -202,8 +261,8 @@ module attn_sequencer
   logic                 gather_from_table;
   logic [6:0]           gather_within;
 
-  assign gather_lane       = cycle_q - 6'(GATHER_FIRST);
-  assign gather_issue      = run_q & gather_valid_q & (cycle_q >= 6'(GATHER_FIRST)) & (cycle_q < 6'(GATHER_FIRST + LANES));
+  assign gather_lane       = 6'(gather_count_q);
+  assign gather_issue      = gather_active_q;
   assign gather_from_table = gather_pass_q == '0;
   assign gather_within     = 7'(gather_pass_q) * 7'(LANES) + 7'(gather_lane);
 
@@ -272,7 +331,6 @@ module attn_sequencer
   logic                 k1_pass_last_q;
   logic                 k1_head_last_q;
   logic                 k1_check_q;
-  logic                 k1_table_last_q;
   logic                 g1_valid_q;
   logic                 g1_table_q;
   logic [LANE_W-1:0]    g1_lane_q;
@@ -298,7 +356,6 @@ module attn_sequencer
     k1_pass_last_q  <= k0_pass_last_q;
     k1_head_last_q  <= k0_head_last_q;
     k1_check_q      <= k0_check_q;
-    k1_table_last_q <= k0_table_last_q;
     k1_capture_q    <= capture_q[k0_key_q];
     g1_table_q      <= g0_table_q;
     g1_lane_q       <= g0_lane_q;
@@ -335,7 +392,6 @@ module attn_sequencer
       k_ce        <= '0;
       q_ce        <= '0;
       query_valid <= 1'b0;
-      tbl_release <= 1'b0;
     end else begin
       k2_valid_q  <= k1_valid_q;
       k_ce[0]     <= k1_valid_q & !key_point_buf;
@@ -343,7 +399,6 @@ module attn_sequencer
       q_ce[0]     <= g1_valid_q & !gather_buf_q;
       q_ce[1]     <= g1_valid_q & gather_buf_q;
       query_valid <= g1_valid_q;
-      tbl_release <= k1_valid_q & k1_table_last_q;
     end
   end
 
@@ -359,7 +414,6 @@ module attn_sequencer
     k2_head_last_q   <= k1_head_last_q;
     k2_check_q       <= k1_check_q;
     k2_tag_q         <= key_word[31:16];
-    tbl_release_buf  <= k1_buf_q;
     q_addr           <= gather_point;
     query_buf        <= gather_buf_q;
     query_lane       <= g1_lane_q;
@@ -437,20 +491,11 @@ module attn_sequencer
     value_buf <= vd_buf_q[V_STAGES];
   end
 
-  // RELEASE OF Q, K AND V (edge 18)
-  // The head's last V read is sampled by the macro on this edge, so the fabric may write the
-  // buffer from the next one on.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      qkv_release <= 1'b0;
-    end else begin
-      qkv_release <= v_head_last_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    qkv_release_buf <= value_buf;
-  end
+  // RELEASE OF Q, K AND V
+  // The head's last V read is sampled by the macro at the end of the cycle in which the release
+  // shows, so the fabric may take a Q, K or V beat for the buffer from the next cycle on.
+  assign qkv_release     = v_head_last_q;
+  assign qkv_release_buf = value_buf;
 
   // RESULT START
   logic [RES_DELAY:1]   res_delay_q;

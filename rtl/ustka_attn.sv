@@ -97,6 +97,7 @@ module ustka_attn
   logic                         run_order;
   logic                         head_start;
   logic                         head_start_buf;
+  logic                         head_keys;
   logic                         tbl_release;
   logic                         tbl_release_buf;
   logic                         qkv_release;
@@ -172,6 +173,7 @@ module ustka_attn
     .run_order         (run_order),
     .head_start        (head_start),
     .head_start_buf    (head_start_buf),
+    .head_keys         (head_keys),
     .tbl_release       (tbl_release),
     .tbl_release_buf   (tbl_release_buf),
     .qkv_release       (qkv_release),
@@ -197,6 +199,7 @@ module ustka_attn
     .cfg_order_check   (cfg_order_check),
     .head_start        (head_start),
     .head_start_buf    (head_start_buf),
+    .head_keys         (head_keys),
     .tbl_release       (tbl_release),
     .tbl_release_buf   (tbl_release_buf),
     .qkv_release       (qkv_release),
