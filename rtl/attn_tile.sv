@@ -169,7 +169,7 @@ module attn_tile
   logic signed [T_W-1:0]      scaled_late;
   logic signed [MAX_W-1:0]    max_group;
   logic [SHIFT_W-1:0]         rescale_group;
-  logic [4:0][P_W-1:0]        probability;
+  logic [DIM/2:0][P_W-1:0]    probability;
   logic [SHIFT_W-1:0]         rescale;
   logic [DIM-1:0][ACC_W-1:0]  acc_next;
   logic [SUM_W-1:0]           sum_next;

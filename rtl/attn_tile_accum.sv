@@ -3,7 +3,7 @@ module attn_tile_accum
   import attn_pkg::*;
 (
   input  logic                      core_clk,
-  input  logic [4:0][P_W-1:0]       probability,   // stage 21 copies
+  input  logic [DIM/2:0][P_W-1:0]   probability,   // stage 21 copies
   input  logic [SHIFT_W-1:0]        rescale,       // stage 21
   input  logic                      pass_first,    // stage 21 mark
   input  logic [ROW_W-1:0]          value,         // tile input register, aligned with stage 21
@@ -17,19 +17,19 @@ module attn_tile_accum
 
   for (genvar d = 0; d < DIM; d++) begin : g_product
     always_ff @(posedge core_clk) begin
-      product[d] <= $signed({1'b0, probability[d/4]}) * $signed(value[8*d +: 8]);
+      product[d] <= $signed({1'b0, probability[d/2]}) * $signed(value[8*d +: 8]);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    probability_sum <= probability[4];
+    probability_sum <= probability[DIM/2];
   end
 
   // ACCUMULATOR CONTROLS (stage 22)
   // Each accumulator and the sum get their own copy of the rescale amount and of the pass-first
   // clear, because every bit of them reaches all 28 bits of the shifter.
-  logic [SHIFT_W-1:0] rescale_copy [DIM+1];
-  logic [DIM:0]       clear_copy;
+  logic [DIM:0][SHIFT_W-1:0] rescale_copy;
+  logic [DIM:0]              clear_copy;
 
   for (genvar c = 0; c <= DIM; c++) begin : g_control_copy
     (* keep *)

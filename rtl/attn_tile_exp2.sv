@@ -2,33 +2,32 @@
 module attn_tile_exp2
   import attn_pkg::*;
 (
-  input  logic                      core_clk,
-  input  logic signed [T_W-1:0]     scaled,          // stage 18
-  input  logic                      group_first,     // stage 18 mark
-  input  logic signed [MAX_W-1:0]   max_group,
-  input  logic [SHIFT_W-1:0]        rescale_group,
-  output logic [4:0][P_W-1:0]       probability,     // stage 21, four copies for the products and one for the sum
-  output logic [SHIFT_W-1:0]        rescale          // stage 21, zero except at a group's first key
+  input  logic                           core_clk,
+  input  logic signed [T_W-1:0]          scaled,          // stage 18
+  input  logic                           group_first,     // stage 18 mark
+  input  logic signed [MAX_W-1:0]        max_group,
+  input  logic [SHIFT_W-1:0]             rescale_group,
+  output logic [DIM/2:0][P_W-1:0]        probability,     // stage 21, one copy per two products and one for the sum
+  output logic [SHIFT_W-1:0]             rescale          // stage 21, zero except at a group's first key
 );
 
   localparam int SLOPE_W = 9;
 
-  // SPLIT AND TABLE READ (stage 19)
+  // SPLIT
   // The integer distance below the maximum becomes the shift of p, saturated at 31.
-  logic [MAX_W-1:0]   distance;
-  logic [3:0]         index;
-  logic [SHIFT_W-1:0] shift_19;
-  logic [3:0]         step_19;
-  logic [P_W-1:0]     base_19;
-  logic [SLOPE_W-1:0] slope_19;
-  logic [SHIFT_W-1:0] rescale_19;
+  logic [MAX_W-1:0] distance;
+  logic [3:0]       index;
+  logic [3:0]       step;
 
   assign distance = max_group - scaled[T_W-1:TFRAC];
   assign index    = scaled[TFRAC-1:TFRAC-4];
+  assign step     = scaled[TFRAC-5:0];
 
   // TABLE
   // Entry i is 4096 * 2^(i/16) rounded, with the step to the next entry (8192 after the last).
   logic [P_W+SLOPE_W-1:0] entry;
+  logic [P_W-1:0]         base;
+  logic [SLOPE_W-1:0]     slope;
 
   always_comb begin
     case (index)
@@ -51,36 +50,44 @@ module attn_tile_exp2
     endcase
   end
 
+  assign base  = entry[P_W+SLOPE_W-1:SLOPE_W];
+  assign slope = entry[SLOPE_W-1:0];
+
+  // TABLE READ AND INTERPOLATION PRODUCT (stage 19)
+  // The product is truncated, so the interpolated value stays below 8192 and p never wraps.
+  logic [SLOPE_W+3:0]   slope_step;
+  logic [SHIFT_W-1:0]   shift_19;
+  logic [P_W-1:0]       base_19;
+  logic [SLOPE_W-1:0]   fraction_19;
+  logic [SHIFT_W-1:0]   rescale_19;
+
+  assign slope_step = slope * step;
+
   always_ff @(posedge core_clk) begin
-    shift_19   <= (|distance[MAX_W-1:SHIFT_W]) ? '1 : distance[SHIFT_W-1:0];
-    step_19    <= scaled[3:0];
-    base_19    <= entry[P_W+SLOPE_W-1:SLOPE_W];
-    slope_19   <= entry[SLOPE_W-1:0];
-    rescale_19 <= group_first ? rescale_group : '0;
+    shift_19    <= (|distance[MAX_W-1:SHIFT_W]) ? '1 : distance[SHIFT_W-1:0];
+    base_19     <= base;
+    fraction_19 <= SLOPE_W'(slope_step >> 4);
+    rescale_19  <= group_first ? rescale_group : '0;
   end
 
-  // INTERPOLATION (stage 20)
-  // The product is truncated, so the value stays below 8192 and p never wraps.
-  logic [SLOPE_W+3:0] slope_step;
+  // INTERPOLATION SUM (stage 20)
   logic [P_W-1:0]     value_20;
   logic [SHIFT_W-1:0] shift_20;
   logic [SHIFT_W-1:0] rescale_20;
 
-  assign slope_step = slope_19 * step_19;
-
   always_ff @(posedge core_clk) begin
-    value_20   <= base_19 + P_W'(slope_step >> 4);
+    value_20   <= base_19 + P_W'(fraction_19);
     shift_20   <= shift_19;
     rescale_20 <= rescale_19;
   end
 
   // SHIFT TO P (stage 21)
-  // p is shifted once and registered in five copies, so that no copy drives more than four multipliers.
+  // p is shifted once and registered in copies, so that no copy drives more than two multipliers.
   logic [P_W-1:0] probability_next;
 
   assign probability_next = value_20 >> shift_20;
 
-  for (genvar c = 0; c < 5; c++) begin : g_probability
+  for (genvar c = 0; c <= DIM/2; c++) begin : g_probability
     (* keep *)
     always_ff @(posedge core_clk) begin
       probability[c] <= probability_next;
