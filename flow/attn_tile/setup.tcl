@@ -1,0 +1,30 @@
+set design attn_tile
+set block_dir $::env(BLOCK_DIR)
+set func_sdc constraints/attn_tile.func.sdc
+
+# FLOORPLAN
+set utilization 0.58            ;# cells with their scan twins, over the core
+set aspect 1.35                 ;# width over height, the wide side faces the spine
+set core_margin 1.08
+set pin_layer M5
+set pin_depth 0.48
+
+# SCAN
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1]}
+set scan_outputs {scan_out[0] scan_out[1]}
+
+# PLACEMENT
+set place_density 0.66
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# REPAIR
+# Hold inside a tile reads a few ps worse in flat timing than alone, so the tile keeps a margin.
+set hold_margin 8
+set slvt_limit 35

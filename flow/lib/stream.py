@@ -1,0 +1,40 @@
+"""Stream a routed DEF to GDS with KLayout, using the ASAP7 platform's technology and layer map."""
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+vts = os.environ.get("FLOW_VTS", "L SL").split()
+def_file, gds_file, design = sys.argv[1:4]
+
+# TECHNOLOGY
+# The platform's .lyt names its LEF relative to the DEF's folder, so the LEF files are given here by full path.
+tech = pya.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
+options.lefdef_config.read_lef_with_def = False
+
+# DEF AND CELLS
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"stream: {design} is not in {def_file}")
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for vt in vts:
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# OUTPUT
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(top)
+empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+if empty:
+    sys.exit(f"stream: {len(empty)} cells have no layout, for example {empty[:5]}")
+result.write(gds_file)
+print(f"stream: {gds_file} with {result.cells()} cells")

@@ -1,0 +1,21 @@
+include = "signoff/attn_tile.limits.toml"
+design = "designs/attn_tile.json"
+
+[files]
+synth = "build/attn_tile/1_synth.v"
+odb = "build/attn_tile/8_final.odb"
+gds = "build/attn_tile/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the two chains after placement"
