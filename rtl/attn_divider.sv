@@ -28,101 +28,100 @@ module attn_divider
     return {!difference[PART_W], result};
   endfunction
 
-  // MAGNITUDE (stage A)
-  logic [3:0][ACC_W-1:0]  a_magnitude_q;
-  logic [3:0]             a_sign_q;
+  // SUM PIPELINE
   logic [SUM_W-1:0]       a_sum_q;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      a_sign_q[i]      <= acc[i][ACC_W-1];
-      a_magnitude_q[i] <= acc[i][ACC_W-1] ? ACC_W'(-acc[i]) : acc[i];
-    end
-    a_sum_q <= sum;
-  end
-
-  // OVERFLOW, BITS 7 AND 6 (stage B)
-  logic [3:0][SUM_W+5:0]  b_rem_q;
-  logic [3:0][1:0]        b_quot_q;
-  logic [3:0]             b_over_q;
-  logic [3:0]             b_sign_q;
   logic [SUM_W-1:0]       b_sum_q;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic [ACC_W:0] step7;
-      logic [ACC_W:0] step6;
-      step7 = divide_step(a_magnitude_q[i], a_sum_q, 7);
-      step6 = divide_step(step7[ACC_W-1:0], a_sum_q, 6);
-      b_over_q[i] <= a_magnitude_q[i][ACC_W-1:8] >= a_sum_q;
-      b_quot_q[i] <= {step7[ACC_W], step6[ACC_W]};
-      b_rem_q[i]  <= step6[SUM_W+5:0];
-      b_sign_q[i] <= a_sign_q[i];
-    end
-    b_sum_q <= a_sum_q;
-  end
-
-  // BITS 5 AND 4 (stage C)
-  logic [3:0][SUM_W+3:0]  c_rem_q;
-  logic [3:0][3:0]        c_quot_q;
-  logic [3:0]             c_over_q;
-  logic [3:0]             c_sign_q;
   logic [SUM_W-1:0]       c_sum_q;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic [ACC_W:0] step5;
-      logic [ACC_W:0] step4;
-      step5 = divide_step(ACC_W'(b_rem_q[i]), b_sum_q, 5);
-      step4 = divide_step(step5[ACC_W-1:0], b_sum_q, 4);
-      c_quot_q[i] <= {b_quot_q[i], step5[ACC_W], step4[ACC_W]};
-      c_rem_q[i]  <= step4[SUM_W+3:0];
-      c_over_q[i] <= b_over_q[i];
-      c_sign_q[i] <= b_sign_q[i];
-    end
-    c_sum_q <= b_sum_q;
-  end
-
-  // BITS 3 AND 2 (stage D)
-  logic [3:0][SUM_W+1:0]  d_rem_q;
-  logic [3:0][5:0]        d_quot_q;
-  logic [3:0]             d_over_q;
-  logic [3:0]             d_sign_q;
   logic [SUM_W-1:0]       d_sum_q;
+  logic [SUM_W-1:0]       e_sum_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic [ACC_W:0] step3;
-      logic [ACC_W:0] step2;
-      step3 = divide_step(ACC_W'(c_rem_q[i]), c_sum_q, 3);
-      step2 = divide_step(step3[ACC_W-1:0], c_sum_q, 2);
-      d_quot_q[i] <= {c_quot_q[i], step3[ACC_W], step2[ACC_W]};
-      d_rem_q[i]  <= step2[SUM_W+1:0];
-      d_over_q[i] <= c_over_q[i];
-      d_sign_q[i] <= c_sign_q[i];
-    end
+    a_sum_q <= sum;
+    b_sum_q <= a_sum_q;
+    c_sum_q <= b_sum_q;
     d_sum_q <= c_sum_q;
+    e_sum_q <= d_sum_q;
   end
 
-  // BITS 1 AND 0 (stage E)
+  // QUOTIENT PIPELINES
   logic [3:0][SUM_W-1:0]  e_rem_q;
   logic [3:0][7:0]        e_quot_q;
   logic [3:0]             e_over_q;
   logic [3:0]             e_sign_q;
-  logic [SUM_W-1:0]       e_sum_q;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic [ACC_W:0] step1;
-      logic [ACC_W:0] step0;
-      step1 = divide_step(ACC_W'(d_rem_q[i]), d_sum_q, 1);
-      step0 = divide_step(step1[ACC_W-1:0], d_sum_q, 0);
-      e_quot_q[i] <= {d_quot_q[i], step1[ACC_W], step0[ACC_W]};
-      e_rem_q[i]  <= step0[SUM_W-1:0];
-      e_over_q[i] <= d_over_q[i];
-      e_sign_q[i] <= d_sign_q[i];
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic [ACC_W-1:0]   a_magnitude_q;
+    logic               a_sign_q;
+    logic [SUM_W+5:0]   b_rem_q;
+    logic [1:0]         b_quot_q;
+    logic               b_over_q;
+    logic               b_sign_q;
+    logic [SUM_W+3:0]   c_rem_q;
+    logic [3:0]         c_quot_q;
+    logic               c_over_q;
+    logic               c_sign_q;
+    logic [SUM_W+1:0]   d_rem_q;
+    logic [5:0]         d_quot_q;
+    logic               d_over_q;
+    logic               d_sign_q;
+    logic [ACC_W:0]     step7;
+    logic [ACC_W:0]     step6;
+    logic [ACC_W:0]     step5;
+    logic [ACC_W:0]     step4;
+    logic [ACC_W:0]     step3;
+    logic [ACC_W:0]     step2;
+    logic [ACC_W:0]     step1;
+    logic [ACC_W:0]     step0;
+
+    // Magnitude (stage A)
+    always_ff @(posedge clk) begin
+      a_sign_q      <= acc[i][ACC_W-1];
+      a_magnitude_q <= acc[i][ACC_W-1] ? ACC_W'(-acc[i]) : acc[i];
     end
-    e_sum_q <= d_sum_q;
+
+    // Overflow, bits 7 and 6 (stage B)
+    assign step7 = divide_step(a_magnitude_q, a_sum_q, 5'd7);
+    assign step6 = divide_step(step7[ACC_W-1:0], a_sum_q, 5'd6);
+
+    always_ff @(posedge clk) begin
+      b_over_q <= a_magnitude_q[ACC_W-1:8] >= a_sum_q;
+      b_quot_q <= {step7[ACC_W], step6[ACC_W]};
+      b_rem_q  <= step6[SUM_W+5:0];
+      b_sign_q <= a_sign_q;
+    end
+
+    // Bits 5 and 4 (stage C)
+    assign step5 = divide_step(ACC_W'(b_rem_q), b_sum_q, 5'd5);
+    assign step4 = divide_step(step5[ACC_W-1:0], b_sum_q, 5'd4);
+
+    always_ff @(posedge clk) begin
+      c_quot_q <= {b_quot_q, step5[ACC_W], step4[ACC_W]};
+      c_rem_q  <= step4[SUM_W+3:0];
+      c_over_q <= b_over_q;
+      c_sign_q <= b_sign_q;
+    end
+
+    // Bits 3 and 2 (stage D)
+    assign step3 = divide_step(ACC_W'(c_rem_q), c_sum_q, 5'd3);
+    assign step2 = divide_step(step3[ACC_W-1:0], c_sum_q, 5'd2);
+
+    always_ff @(posedge clk) begin
+      d_quot_q <= {c_quot_q, step3[ACC_W], step2[ACC_W]};
+      d_rem_q  <= step2[SUM_W+1:0];
+      d_over_q <= c_over_q;
+      d_sign_q <= c_sign_q;
+    end
+
+    // Bits 1 and 0 (stage E)
+    assign step1 = divide_step(ACC_W'(d_rem_q), d_sum_q, 5'd1);
+    assign step0 = divide_step(step1[ACC_W-1:0], d_sum_q, 5'd0);
+
+    always_ff @(posedge clk) begin
+      e_quot_q[i] <= {d_quot_q, step1[ACC_W], step0[ACC_W]};
+      e_rem_q[i]  <= step0[SUM_W-1:0];
+      e_over_q[i] <= d_over_q;
+      e_sign_q[i] <= d_sign_q;
+    end
   end
 
   // ROUND, SIGN AND SATURATE
