@@ -8,7 +8,7 @@ module attn_tile_max
   input  logic                      group_first,
   input  logic                      group_last,
   output logic signed [T_W-1:0]     scaled_late,   // stage 18
-  output logic signed [MAX_W-1:0]   max_group,     // maximum of the group now at stage 18
+  output logic signed [MAX_W-1:0]   max_group,     // running maximum for the group now at stage 18
   output logic [SHIFT_W-1:0]        rescale        // its rise over the previous group, saturated
 );
 
