@@ -11,6 +11,7 @@
     "rtl/attn_tile_max.sv",
     "rtl/attn_tile_exp2.sv",
     "rtl/attn_tile_accum.sv",
+    "rtl/attn_tile_result.sv",
     "rtl/attn_tile.sv",
     "rtl/attn_fabric_if.sv",
     "rtl/attn_sequencer.sv",
@@ -22,24 +23,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ustka_attn_tb",
-    "files": ["tb/ustka_attn_tb.sv"],
+    "files": [
+      "tb/ustka_attn_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/attn_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "attn_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "attn_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ustka_attn/setup.tcl", "sdc": ["constraints/ustka_attn.func.sdc"]},
-  "goal": {"figure": "bench_patch_head_cycles", "claimed": 256},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ustka_attn/setup.tcl",
+    "sdc": [
+      "constraints/ustka_attn.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_patch_head_cycles",
+    "claimed": 256
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
