@@ -55,7 +55,7 @@ $(TILE)/views/attn_tile.lef: $(TILE)/views.md5
 
 # TARGETS
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-final tile-views tile \
-        tile-early tile-signoff ci-tile
+        tile-check tile-early tile-signoff ci-tile
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-pdn: $(TILE)/3_pdn.odb
@@ -67,11 +67,14 @@ tile-final: $(TILE)/8_final.odb
 tile-views: $(TILE)/views/attn_tile.lef
 tile: tile-views
 
+tile-check: $(TILE)/4_place.odb
+	@$(TILE_RUN) $(TILE)/logs/check_floorplan.log $(OPENROAD) flow/attn_tile/check_floorplan.tcl
+
 tile-early: $(TILE)/4_place.odb
 	signoff run signoff/attn_tile.toml --early $<
 
 tile-signoff: tile
 	signoff run signoff/attn_tile.toml
 
-ci-tile: tile-place tile-early
+ci-tile: tile-place tile-check tile-early
 	signoff run signoff/attn_tile.toml --only lock,design,bench

@@ -20,7 +20,6 @@ scan_stitch $scan_inputs $scan_outputs
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
