@@ -51,13 +51,26 @@
     "files": [
       "tb/ustka_attn_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst_table",
+      "+test=extremes",
+      "+test=duplicates",
+      "+test=reversed",
+      "+test=backpressure +seed=4",
+      "+test=latency",
+      "+test=ring_config",
+      "+test=reset_core +seed=1",
+      "+test=reset_ring +seed=2",
+      "+test=reset_both +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

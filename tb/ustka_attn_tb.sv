@@ -5,7 +5,7 @@ module ustka_attn_tb;
   // SPECIFIED FIGURES
   localparam int POINTS              = 256;
   localparam int HEAD_CYCLES         = 1024;
-  localparam int PORT_LATENCY        = 0;         // L of the specification (Key pipeline)
+  localparam int PORT_LATENCY        = 1160;        // L of the specification (Key pipeline)
   localparam int CORE_RESET_CYCLES   = 8;
   localparam int RING_RESET_CYCLES   = 4;
   localparam int ROUND_TRIP_RING     = 10;        // ring_clk cycles
@@ -84,6 +84,7 @@ module ustka_attn_tb;
   int unsigned random_state = 32'h1234_5678;
   real         core_period  = 0.941;
   int          failures     = 0;
+  bit          verbose      = 1'b0;
   longint      core_cycle   = 0;
   longint      ring_cycle   = 0;
   longint      watchdog_cycles = 20000;
@@ -93,6 +94,7 @@ module ustka_attn_tb;
 
   // REPORTING
   task automatic finish_run();
+    note($sformatf("end of test %s", test_name));
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -117,6 +119,8 @@ module ustka_attn_tb;
   always @(negedge core_clk)
     if (core_cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_cycle));
+      note($sformatf("beats taken %0d, queued %0d, doorbells %0d, heads drained %0d, row %0d, fab_wr_ready %b",
+                     host_taken, host_queue.size(), heads_doorbelled, heads_drained, drain_row, fab_wr_ready));
       finish_run();
     end
 
@@ -158,6 +162,7 @@ module ustka_attn_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    verbose = $test$plusargs("verbose");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h5555;
     if (random_state == 0)
       random_state = 1;

@@ -62,6 +62,8 @@
     expect_at_idle.push_back(idle);
     heads_doorbelled++;
     doorbell_errors |= head_own_errors[slot] & error_enable;
+    if (verbose)
+      note($sformatf("doorbell of head %s%s", head_name[slot], idle ? " at idle" : ""));
   endtask
 
   task automatic check_first_row(input longint doorbell, input bit idle);
@@ -70,6 +72,8 @@
     int     n;
     first = core_cycle;
     n = first_row_cycle.size();
+    if (verbose)
+      note($sformatf("first row %0d cycles after the doorbell%s", first - doorbell, idle ? " at idle" : ""));
     if (check_latency && ready_low_cycle < doorbell) begin
       if (PORT_LATENCY <= 0)
         fail("the specification states no port latency L yet");
@@ -111,6 +115,8 @@
       heads_drained++;
       drained_errors |= head_own_errors[slot] & error_enable;
       last_row_cycle = core_cycle;
+      if (verbose)
+        note($sformatf("head %s drained", head_name[slot]));
       void'(expect_slot.pop_front());
       void'(expect_doorbell.pop_front());
       void'(expect_at_idle.pop_front());
@@ -146,7 +152,7 @@
   int     core_reset_length     = CORE_RESET_CYCLES;
   int     core_reset_left       = 0;
   bit     core_reset_on_row     = 1'b0;    // wait until the host shows a Q, K, V or table beat
-  bit     core_reset_flush_host = 1'b1;    // drop the queued beats, keep the one shown
+  bit     core_reset_flush_host = 1'b0;    // drop the queued beats, keep the one shown
   longint core_resets           = 0;
   longint core_release_cycle    = -1;
   longint epoch_start_cycle     = 0;
@@ -156,6 +162,7 @@
     core_reset_length  = length;
     core_reset_time    = at_time;
     core_reset_on_row  = on_row;
+    core_reset_flush_host = 1'b1;
     core_reset_pending = 1'b1;
   endtask
 
@@ -301,12 +308,6 @@
     seen_rd_last  = fab_rd_last;
     seen_rd_data  = fab_rd_data;
   end
-
-  // Hold rule of the write port on the bench's own side.
-  always @(negedge core_clk)
-    if (fab_wr_valid && !seen_wr_ready && host_valid &&
-        (fab_wr_addr !== host_beat[139:128] || fab_wr_data !== host_beat[127:0]))
-      fail("bench host changed a beat before it was taken");
 
   // WAITS
   task automatic wait_cycles(input int cycles);

@@ -100,6 +100,8 @@
       head_name[slot]       = $sformatf("%s/%0d", set, h);
     end
     heads_loaded = first + count;
+    if (verbose)
+      note($sformatf("loaded %0d heads of %s, %0d beats in the first", count, set, head_beats[first]));
   endtask
 
   // Copies a head into a new slot with its beats moved to the other buffer.

@@ -19,10 +19,10 @@
   endtask
 
   task automatic ring_idle_inputs();
-    ring_in      <= 1'(next_random());
-    ring_shift   <= 1'b0;
-    ring_capture <= 1'b0;
-    ring_update  <= 1'b0;
+    ring_in       = 1'(next_random());
+    ring_shift    = 1'b0;
+    ring_capture  = 1'b0;
+    ring_update   = 1'b0;
   endtask
 
   // Capture, then shifts, then an update when write is set. The last sixteen bits shifted in are the
@@ -35,20 +35,20 @@
       if (c == 0 && ring_release_at_next) begin
         if (ring_out !== 1'b0)
           fail("ring_out not 0 at the end of a ring reset");
-        ring_rst_n <= 1'b1;
+        ring_rst_n  = 1'b1;
         ring_release_at_next = 1'b0;
       end
       if (c == 2)
         ring_capture_cycle = core_cycle - 3;
       if (c >= 3 && c - 3 <= shifts)
         chain[47 - (c - 3)] = ring_out;
-      ring_capture <= c == 0;
-      ring_shift   <= c >= 1 && c <= shifts;
-      ring_update  <= write && c == shifts + 1;
+      ring_capture  = c == 0;
+      ring_shift    = c >= 1 && c <= shifts;
+      ring_update   = write && c == shifts + 1;
       if (c >= 1 && c <= shifts && shifts - c <= 15)
-        ring_in <= word[shifts - c];
+        ring_in  = word[shifts - c];
       else
-        ring_in <= 1'(next_random());
+        ring_in  = 1'(next_random());
       if (write && c == shifts + 1)
         ring_update_time = $realtime + 1.5 * RING_PERIOD;
     end
@@ -96,28 +96,28 @@
   task automatic ring_reset(input int cycles, input bit access_next = 1'b0);
     ring_lock();
     @(negedge ring_clk);
-    ring_rst_n <= 1'b0;
+    ring_rst_n  = 1'b0;
     ring_resets++;
     for (int c = 1; c < cycles; c++) begin
-      ring_in      <= 1'(next_random());
-      ring_shift   <= 1'(next_random());
-      ring_capture <= 1'(next_random());
-      ring_update  <= 1'(next_random());
+      ring_in       = 1'(next_random());
+      ring_shift    = 1'(next_random());
+      ring_capture  = 1'(next_random());
+      ring_update   = 1'(next_random());
       @(negedge ring_clk);
       if (c >= 3 && ring_out !== 1'b0)
         fail("ring_out not 0 three edges into a ring reset");
     end
-    ring_in      <= 1'(next_random());
-    ring_shift   <= 1'(next_random());
-    ring_capture <= 1'(next_random());
-    ring_update  <= 1'(next_random());
+    ring_in       = 1'(next_random());
+    ring_shift    = 1'(next_random());
+    ring_capture  = 1'(next_random());
+    ring_update   = 1'(next_random());
     if (access_next) begin
       ring_release_at_next = 1'b1;
     end else begin
       @(negedge ring_clk);
       if (cycles >= 3 && ring_out !== 1'b0)
         fail("ring_out not 0 at the end of a ring reset");
-      ring_rst_n <= 1'b1;
+      ring_rst_n  = 1'b1;
       ring_idle_inputs();
     end
     ring_unlock();

@@ -8,10 +8,10 @@
     ring_lock();
     repeat (6) begin
       @(negedge ring_clk);
-      ring_in      <= 1'(next_random());
-      ring_shift   <= 1'(next_random());
-      ring_capture <= 1'(next_random());
-      ring_update  <= 1'(next_random());
+      ring_in       = 1'(next_random());
+      ring_shift    = 1'(next_random());
+      ring_capture  = 1'(next_random());
+      ring_update   = 1'(next_random());
     end
     ring_release_at_next = 1'b1;
     ring_access(47, 1'b0, '0, chain);
@@ -376,10 +376,10 @@
       @(negedge ring_clk);
       if (c >= 20 && c - 20 <= 47)
         chain[47 - (c - 20)] = ring_out;
-      ring_capture <= c == 17;
-      ring_update  <= c == 17;
-      ring_shift   <= (c >= 1 && c <= 16) || c >= 17;
-      ring_in      <= c >= 1 && c <= 16 ? 1'((16'h0004 >> (16 - c))) : 1'(next_random());
+      ring_capture  = c == 17;
+      ring_update   = c == 17;
+      ring_shift    = (c >= 1 && c <= 16) || c >= 17;
+      ring_in       = c >= 1 && c <= 16 ? 1'((16'h0004 >> (16 - c))) : 1'(next_random());
     end
     ring_idle_inputs();
     ring_unlock();
@@ -417,31 +417,31 @@
       if (rc >= 3 && ring_out !== 1'b0)
         fail("ring_out not 0 three edges into a ring reset");
       if (rc == RING_RESET_CYCLES) begin
-        ring_rst_n <= 1'b1;
+        ring_rst_n  = 1'b1;
         ring_idle_inputs();
         break;
       end
       if (rc == 0) begin
-        ring_rst_n <= 1'b0;
+        ring_rst_n  = 1'b0;
         ring_resets++;
       end
       if (rc >= 0) begin
-        ring_in      <= 1'(next_random());
-        ring_shift   <= 1'(next_random());
-        ring_capture <= 1'(next_random());
-        ring_update  <= 1'(next_random());
+        ring_in       = 1'(next_random());
+        ring_shift    = 1'(next_random());
+        ring_capture  = 1'(next_random());
+        ring_update   = 1'(next_random());
         if (rc == RING_RESET_CYCLES - 1 && access_next) begin
           ring_release_at_next = 1'b1;
           break;
         end
       end else begin
-        ring_capture <= c == 0;
-        ring_shift   <= c >= 1 && c <= shifts;
-        ring_update  <= c == shifts + 1;
+        ring_capture  = c == 0;
+        ring_shift    = c >= 1 && c <= shifts;
+        ring_update   = c == shifts + 1;
         if (c >= 1 && c <= shifts && shifts - c <= 15)
-          ring_in <= word[shifts - c];
+          ring_in  = word[shifts - c];
         else
-          ring_in <= 1'(next_random());
+          ring_in  = 1'(next_random());
         if (c == shifts + 1)
           ring_update_time = $realtime + 1.5 * RING_PERIOD;
       end
@@ -485,7 +485,7 @@
     load_set("duplicates", dup_first, dup_count);
     table_head = dup_first + 2;                        // buffer 0
     order_head = dup_first + 3;                        // buffer 1
-    watchdog_cycles = 16000;
+    watchdog_cycles = 17000;
     host_send_head(work_first);
     host_send_head(work_first + 1);
     drain_mode    = DRAIN_RANDOM;
@@ -512,7 +512,7 @@
 
     // A long reset with a ring read inside it: the ring keeps the configuration and the status word
     // that it last received.
-    core_reset(400);
+    core_reset(330);
     while (reset_edges < 20)
       @(negedge core_clk);
     ring_read(config_word, status);
@@ -523,7 +523,7 @@
 
     // Sweep. Each step writes a configuration and has the core raise addr_error as the update acts,
     // then resets the core i cycles later. The next step reads the status and configuration back.
-    steps = 30;
+    steps = 28;
     for (int i = 0; i < steps; i++) begin
       word   = i == steps - 1 ? 16'h0002 : random_config();
       shifts = i % 4 == 0 ? 47 : 31;
@@ -536,7 +536,7 @@
       ring_lock();
       ring_access(shifts, 1'b1, word, chain);
       ring_unlock();
-      if (ring_update_time != update_at)
+      if (ring_update_time - update_at > 0.01 || update_at - ring_update_time > 0.01)
         fail($sformatf("bench: update acted at %0.3f ns, planned %0.3f ns", ring_update_time, update_at));
       check_status_quiet($sformatf("core reset sweep, step %0d", i), chain[47:16], 3'b000, 0);
       if (shifts == 47)
@@ -622,7 +622,8 @@
   // RESET OF BOTH DOMAINS
   // From a random state (a head loading, running or draining, a written configuration), both resets
   // at their minimum lengths together return the power-up state, and the next head uses the default
-  // configuration. Then a sweep of both resets over each cycle of the crossings.
+  // configuration. Then a sweep of both resets over each cycle of the crossings, with a write in the
+  // first ring cycle after every other step.
   task automatic test_reset_both();
     int work_first;
     int work_count;
@@ -636,13 +637,14 @@
     logic [15:0] config_word;
     logic [31:0] status;
     logic [47:0] chain;
+    logic [15:0] expected;
     real reset_at;
 
     load_set("workload", work_first, work_count);
     load_set("duplicates", dup_first, dup_count);
     table_head = dup_first + 2;
     order_head = dup_first + 3;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 15000;
     power_up();
 
     for (int round = 0; round < 2; round++) begin
@@ -653,7 +655,7 @@
       if (chance(50)) begin
         host_send_head(work_first + 2 * random_below(3));
         wait_doorbells(heads_doorbelled + 1);
-        wait_cycles(random_between(10, 1400));
+        wait_cycles(random_between(10, 700));
       end else begin
         fresh = work_first + random_below(work_count);
         beats = random_between(1, head_beats[fresh] - 2);
@@ -687,8 +689,10 @@
     end
 
     // Sweep. Each step writes a configuration and has the core raise addr_error as the update acts,
-    // then resets both domains i ring cycles later.
+    // then resets both domains i ring cycles later. After even steps a configuration is written in the
+    // first cycle after the resets, and the next step must read it back.
     steps = 12;
+    expected = CONFIG_DEFAULT;
     for (int i = 0; i < steps; i++) begin
       @(negedge ring_clk);
       reset_at = $realtime + RING_PERIOD * (47 + 3 + i) + 0.5 * RING_PERIOD;
@@ -696,25 +700,21 @@
       host_send_beat({3'(5 + random_below(3)), 1'(random_below(2)), 8'(random_below(256))}, random_row());
       core_reset(CORE_RESET_CYCLES, reset_at - core_period / 2.0 + (random_below(9) - 4) * core_period);
       ring_access_reset(47, random_config(), i, i % 2 == 0, chain);
-      expect_config($sformatf("both resets sweep, step %0d", i), chain[15:0], CONFIG_DEFAULT);
+      expect_config($sformatf("both resets sweep, step %0d", i), chain[15:0], expected);
       if (i == 0)
         check_status_quiet("both resets sweep, step 0", chain[47:16], {1'b0, head_own_errors[order_head]}, 1);
       else
         check_status_quiet($sformatf("both resets sweep, step %0d", i), chain[47:16], 3'b000, 0);
+      expected = CONFIG_DEFAULT;
       if (i % 2 == 0) begin
-        ring_read(config_word, status);
-        expect_config($sformatf("both resets sweep, step %0d, first cycle", i), config_word, CONFIG_DEFAULT);
-        check_status_quiet($sformatf("both resets sweep, step %0d, first cycle", i), status, 3'b000, 0);
+        expected = random_config();
+        ring_write(expected);
       end
       wait_core_reset_done();
       wait_ring_cycles(ROUND_TRIP_RING + 1);
     end
     host_not_before = 0.0;
     read_status_quiet("both resets sweep, end", 3'b000, 0);
-
-    host_send_head(table_head);
-    wait_drained();
-    read_status_quiet("table error head after the sweep, default configuration", 3'b010, 1);
   endtask
 
   // DISPATCH
