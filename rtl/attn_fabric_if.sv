@@ -494,7 +494,6 @@ module attn_fabric_if
   assign cap_take     = cap_valid_q & !hold_valid_q;
   assign cap_row_data = cap_zero_q ? '0 : cap_data_q;
   assign cap_last     = (cap_row_q == 8'(CHUNK - 1));
-  assign drain_finish = pop & out_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,13 +525,17 @@ module attn_fabric_if
   assign fab_rd_data  = out_data_q;
   assign fab_rd_last  = out_last_q;
 
+  // The head's drain ends with the done pulse, one cycle after the last row's handshake, so that
+  // fab_rd_ready reaches no more than the port, skid and done registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= drain_finish;
+      done <= pop & out_last_q;
     end
   end
+
+  assign drain_finish = done;
 
   // STICKY ERRORS AND STATUS
   // error_clear is sampled at each head start, like the rest of the configuration.

@@ -4,6 +4,7 @@ module attn_normalizer
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // PASS INFORMATION FROM THE GATHER
   input  logic                            info_write,
@@ -33,28 +34,52 @@ module attn_normalizer
   localparam int BANKS    = 3;
   localparam int BEATS    = LANES * 4;
   localparam int STEP_W   = LANE_W + 2;
-  localparam int DIV_LAG  = 5;
+  localparam int DIV_LAG  = 8;            // register stages of the divider
 
   // PASS INFORMATION
   // A pass's lane points are written during the gather in the pass before it and read until its
-  // last row is written, about 190 cycles later, so three banks rotate.
+  // last row is written, about 190 cycles later, so three banks rotate. A bank is a shift
+  // register: the gather shifts lanes 0 to 15 in at the top, and each row write shifts its lane
+  // out at the bottom, so that both sides use a fixed position.
   logic [1:0]                  info_write_bank_q;
   logic [1:0]                  info_read_bank_q;
-  logic [POINT_W-1:0]          info_point_q [BANKS][LANES];
-  logic [LANES-1:0]            info_valid_q [BANKS];
+  logic [POINT_W:0]            bank_head [BANKS];             // {lane valid, point}
   logic [BANKS-1:0]            bank_buf_q;
   logic [BANKS-1:0]            bank_last_q;
+  logic [BANKS-1:0]            bank_write;
+  logic [BANKS-1:0]            bank_read;
 
   function automatic logic [1:0] next_bank(input logic [1:0] bank);
     return (bank == 2'(BANKS - 1)) ? 2'd0 : bank + 2'd1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (info_write) begin
-      info_point_q[info_write_bank_q][info_lane] <= info_point;
-      info_valid_q[info_write_bank_q][info_lane] <= info_lane_valid;
-      bank_buf_q[info_write_bank_q]              <= info_buf;
-      bank_last_q[info_write_bank_q]             <= info_head_last;
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic             bank_clock;
+    logic [POINT_W:0] entry_q [LANES];
+
+    assign bank_write[b] = info_write & (info_write_bank_q == 2'(b));
+
+    attn_clock_gate u_bank_gate (
+      .clock       (clk),
+      .enable      (bank_write[b] | bank_read[b]),
+      .test_enable (scan_en),
+      .gated_clock (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        entry_q[l] <= entry_q[l+1];
+      end
+      entry_q[LANES-1] <= {info_lane_valid, info_point};
+    end
+
+    assign bank_head[b] = entry_q[0];
+
+    always_ff @(posedge clk) begin
+      if (bank_write[b]) begin
+        bank_buf_q[b]  <= info_buf;
+        bank_last_q[b] <= info_head_last;
+      end
     end
   end
 
@@ -172,8 +197,7 @@ module attn_normalizer
   end
 
   // ROW ASSEMBLY AND WRITE
-  // Beat b fills bytes 4b to 4b + 3 of the write data register, and beat 3 writes the row at the
-  // point index that the pass carried from its gather.
+  // Beat 3 writes the row at the point index that the pass carried from its gather.
   logic                        row_valid;
   logic [1:0]                  row_beat;
   logic [LANE_W-1:0]           row_lane;
@@ -188,14 +212,18 @@ module attn_normalizer
   assign row_lane       = div_step_q[DIV_LAG][STEP_W-1:2];
   assign row_bank       = div_bank_q[DIV_LAG];
   assign row_complete   = row_valid & (row_beat == 2'd3);
-  assign row_lane_valid = info_valid_q[row_bank][row_lane];
+  assign row_lane_valid = bank_head[row_bank][POINT_W];
   assign row_buf        = bank_buf_q[row_bank];
-  assign row_point      = info_point_q[row_bank][row_lane];
+  assign row_point      = bank_head[row_bank][POINT_W-1:0];
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_read
+    assign bank_read[b] = row_complete & (row_bank == 2'(b));
+  end
+
+  // The write data register shifts by one beat every cycle. After beat 3 it holds the row, and
+  // the macro samples it on the next edge, before the following lane's beat 0 moves in.
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      o_wdata[32*row_beat +: 32] <= quotient;
-    end
+    o_wdata <= {quotient, o_wdata[ROW_W-1:32]};
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module attn_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // HEAD QUEUE
   input  logic                 run_valid,
@@ -217,7 +218,6 @@ module attn_sequencer
   assign key_from_table = frame_pass_q == '0;
 
   logic                 k0_valid_q;
-  logic [5:0]           k0_key_q;
   logic                 k0_table_q;
   logic                 k0_buf_q;
   logic                 k0_order_q;
@@ -244,7 +244,6 @@ module attn_sequencer
   end
 
   always_ff @(posedge clk) begin
-    k0_key_q        <= cycle_q;
     k0_table_q      <= key_from_table;
     k0_buf_q        <= frame_buf_q;
     k0_order_q      <= frame_order_q;
@@ -268,7 +267,7 @@ module attn_sequencer
 
   logic                 g0_valid_q;
   logic                 g0_table_q;
-  logic [5:0]           g0_slot_q;
+  logic [PASS_W-1:0]    g0_pass_q;
   logic [LANE_W-1:0]    g0_lane_q;
   logic                 g0_lane_valid_q;
 
@@ -282,7 +281,7 @@ module attn_sequencer
 
   always_ff @(posedge clk) begin
     g0_table_q      <= gather_from_table;
-    g0_slot_q       <= gather_within[5:0];
+    g0_pass_q       <= gather_pass_q;
     g0_lane_q       <= gather_lane[LANE_W-1:0];
     g0_lane_valid_q <= gather_within < 7'(PATCH);
   end
@@ -314,15 +313,33 @@ module attn_sequencer
   end
 
   // INDEX CAPTURE
-  // Pass 0 of a patch records every key's point index and buffer by key number. Later passes read
-  // their keys from it, and the gather reads the queries of passes 1 onwards.
+  // A ring of 64 entries that turns by one with every key at edge 2, so once per key frame. In
+  // pass 0 a key's point index and buffer enter it, and in later passes the entry leaving the
+  // ring enters it again. Entry k therefore stands at position 2 when key k is read at edge 0, and
+  // the gather, which reads lane i with key 32 + i, finds its entry at a fixed position per pass.
+  localparam int KEY_TAP = 2;
+
+  function automatic int gather_tap(input int pass);
+    return (KEY_TAP + LANES * pass - GATHER_FIRST + PATCH) % PATCH;
+  endfunction
+
+  logic                 capture_clock;
   logic [ENTRY_W-1:0]   capture_q [PATCH];
   logic [ENTRY_W-1:0]   k1_capture_q;
   logic [POINT_W-1:0]   g1_capture_q;
+  logic [POINT_W-1:0]   gather_capture;
+
+  always_comb begin
+    gather_capture = capture_q[gather_tap(1)][POINT_W-1:0];
+    for (int p = 2; p < PASSES; p++) begin
+      if (g0_pass_q == PASS_W'(p)) begin
+        gather_capture = capture_q[gather_tap(p)][POINT_W-1:0];
+      end
+    end
+  end
 
   // PERMUTATION READ (edge 0)
   logic                 k1_valid_q;
-  logic [5:0]           k1_key_q;
   logic                 k1_table_q;
   logic                 k1_buf_q;
   logic                 k1_order_q;
@@ -347,7 +364,6 @@ module attn_sequencer
   end
 
   always_ff @(posedge clk) begin
-    k1_key_q        <= k0_key_q;
     k1_table_q      <= k0_table_q;
     k1_buf_q        <= k0_buf_q;
     k1_order_q      <= k0_order_q;
@@ -356,11 +372,11 @@ module attn_sequencer
     k1_pass_last_q  <= k0_pass_last_q;
     k1_head_last_q  <= k0_head_last_q;
     k1_check_q      <= k0_check_q;
-    k1_capture_q    <= capture_q[k0_key_q];
+    k1_capture_q    <= capture_q[KEY_TAP];
     g1_table_q      <= g0_table_q;
     g1_lane_q       <= g0_lane_q;
     g1_lane_valid_q <= g0_lane_valid_q;
-    g1_capture_q    <= capture_q[g0_slot_q][POINT_W-1:0];
+    g1_capture_q    <= gather_capture;
   end
 
   // POINT INDEX (edge 1)
@@ -379,7 +395,6 @@ module attn_sequencer
                          gather_order_q ? gather_word[7:0] : gather_word[15:8];
 
   logic                 k2_valid_q;
-  logic [5:0]           k2_key_q;
   logic                 k2_table_q;
   logic                 k2_pass_last_q;
   logic                 k2_head_last_q;
@@ -408,7 +423,6 @@ module attn_sequencer
     key_pass_first   <= k1_first_q;
     key_group_last   <= k1_group_last_q;
     key_pass_last    <= k1_pass_last_q;
-    k2_key_q         <= k1_key_q;
     k2_table_q       <= k1_table_q;
     k2_pass_last_q   <= k1_pass_last_q;
     k2_head_last_q   <= k1_head_last_q;
@@ -427,10 +441,23 @@ module attn_sequencer
   // CAPTURE WRITE AND ORDER CHECK (edge 2)
   logic [15:0]          prev_tag_q;
 
+  attn_clock_gate u_capture_gate (
+    .clock       (clk),
+    .enable      (k2_valid_q),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    for (int e = 0; e < PATCH - 1; e++) begin
+      capture_q[e] <= capture_q[e+1];
+    end
+    capture_q[PATCH-1] <= k2_table_q ? {key_buf, k_addr} : capture_q[0];
+  end
+
   always_ff @(posedge clk) begin
     if (k2_valid_q & k2_table_q) begin
-      capture_q[k2_key_q] <= {key_buf, k_addr};
-      prev_tag_q          <= k2_tag_q;
+      prev_tag_q <= k2_tag_q;
     end
   end
 

@@ -192,6 +192,7 @@ module ustka_attn
   attn_sequencer u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_rst_q),
+    .scan_en           (scan_en),
     .run_valid         (run_valid),
     .run_buf           (run_buf),
     .run_scale         (run_scale),
@@ -263,6 +264,7 @@ module ustka_attn
   attn_normalizer u_normalizer (
     .clk               (core_clk),
     .rst_n             (core_rst_q),
+    .scan_en           (scan_en),
     .info_write        (query_valid),
     .info_lane         (query_lane),
     .info_point        (q_rd_addr),
