@@ -35,6 +35,29 @@
     return host_queue.size() == 0 && !host_valid;
   endfunction
 
+  // TABLE BEAT RATE
+  // A table beat occupies the staging register for four cycles, so at most one is taken in any four
+  // consecutive cycles. Beats to rows 64 to 255 are dropped and not counted. With burst_spacing set, every table beat of a burst after its first must be
+  // taken exactly four cycles after the one before, the rate that the load window counts on.
+  longint table_taken_cycle = -100;
+  int     table_taken_row   = -1;
+  bit     burst_spacing     = 1'b0;
+  int     burst_checks      = 0;
+
+  task automatic table_beat_taken(input logic [7:0] row);
+    if (core_cycle - table_taken_cycle < 4)
+      fail($sformatf("table beat %0d taken %0d cycles after the one before, at most one in four cycles",
+                     row, core_cycle - table_taken_cycle));
+    if (burst_spacing && table_taken_row >= 0 && int'(row) == table_taken_row + 1) begin
+      burst_checks++;
+      if (core_cycle - table_taken_cycle != 4)
+        fail($sformatf("burst table beat %0d taken %0d cycles after the one before, the burst rate is one in four",
+                       row, core_cycle - table_taken_cycle));
+    end
+    table_taken_cycle = core_cycle;
+    table_taken_row   = int'(row);
+  endtask
+
   // DRAIN SCOREBOARD
   // Heads are expected in doorbell order. For each the doorbell cycle D, whether it came at idle, and
   // the first-row cycles F of the heads before it give the bounds of the Ustka-ATTN interface (Load window).
@@ -238,6 +261,8 @@
     end
 
     if (wr_take) begin
+      if (beat_target(host_beat) == 3'd3 && host_beat[135:128] < 8'd64 && !in_reset)
+        table_beat_taken(host_beat[135:128]);
       host_taken++;
       host_taken_cycle = core_cycle;
       host_valid = 1'b0;

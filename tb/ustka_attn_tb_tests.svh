@@ -119,7 +119,8 @@
     watchdog_cycles = 9000;
     for (int h = 0; h < count; h++)
       host_send_head(first + h);
-    drain_mode = DRAIN_ALWAYS;
+    drain_mode    = DRAIN_ALWAYS;
+    burst_spacing = 1'b1;
     power_up();
     wait_drained();
     for (int h = 1; h < first_row_cycle.size(); h++)
@@ -127,6 +128,8 @@
                      first_row_cycle[h] - first_row_cycle[h - 1]));
     if (latency_checks != count)
       fail($sformatf("only %0d of %0d heads had their first-row bound checked", latency_checks, count));
+    if (burst_checks != 63 * count)
+      fail($sformatf("only %0d table beat intervals of the bursts were checked", burst_checks));
     read_status_quiet("burst_table, drained", 3'b000, count);
   endtask
 
