@@ -14,6 +14,13 @@ sdc = ["constraints/attn_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/attn_tile.shift.sdc"]
 
+# The tile holds no macro. The top's SRAMs are named for the bench, which runs the tile inside the top.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

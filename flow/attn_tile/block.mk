@@ -26,7 +26,7 @@ $(TILE)/droute.md5: $(TILE)/6_groute.odb FORCE
 $(TILE)/final.md5: $(TILE)/7_route.odb FORCE
 	@flow/lib/stamp $@ $< flow/attn_tile/final.tcl flow/lib/stream.py $(TILE_LIB)
 $(TILE)/views.md5: $(TILE)/8_final.odb FORCE
-	@flow/lib/stamp $@ $< flow/attn_tile/views.tcl $(TILE_LIB) $(TILE_SDC)
+	@flow/lib/stamp $@ $< $(TILE)/8_final.gds flow/attn_tile/views.tcl flow/attn_tile/liberty.tcl $(TILE_LIB) $(TILE_SDC)
 
 # STAGES
 $(TILE)/1_synth.v: $(TILE)/synth.md5
@@ -47,7 +47,7 @@ $(TILE)/7_route.odb: $(TILE)/droute.md5
 $(TILE)/8_final.odb: $(TILE)/final.md5
 	@$(TILE_RUN) $(TILE)/logs/8_final.log $(OPENROAD) flow/attn_tile/final.tcl
 	@$(TILE_RUN) $(TILE)/logs/8_stream.log $(PYTHON_EXE) flow/lib/stream.py $(TILE)/8_final.def $(TILE)/8_final.gds attn_tile
-$(TILE)/views/attn_tile.lef: $(TILE)/views.md5
+$(TILE)/attn_tile.lef: $(TILE)/views.md5
 	@$(TILE_RUN) $(TILE)/logs/9_views.log $(OPENROAD) flow/attn_tile/views.tcl
 	@for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner $(TILE_RUN) $(TILE)/logs/9_liberty_$$corner.log $(OPENROAD) flow/attn_tile/liberty.tcl || exit 1; \
@@ -64,7 +64,7 @@ tile-cts: $(TILE)/5_cts.odb
 tile-groute: $(TILE)/6_groute.odb
 tile-route: $(TILE)/7_route.odb
 tile-final: $(TILE)/8_final.odb
-tile-views: $(TILE)/views/attn_tile.lef
+tile-views: $(TILE)/attn_tile.lef
 tile: tile-views
 
 tile-check: $(TILE)/4_place.odb

@@ -2,16 +2,19 @@ source flow/lib/flow.tcl
 source flow/attn_tile/setup.tcl
 
 open_stage $block_dir/8_final.odb {ss}
-set view_dir $block_dir/views
-file mkdir $view_dir
+set view_dir $block_dir
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+# LAYOUT
+file copy -force $block_dir/8_final.gds $view_dir/$design.gds
 
 # NETLIST
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $view_dir/$design.v
 
 # PARASITICS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
 write_spef $view_dir/$design.spef
 

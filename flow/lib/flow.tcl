@@ -46,7 +46,7 @@ proc set_flow_rc {} {
 }
 
 proc set_flow_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC* *_ASAP7_75t_R}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC*}
 }
 
 # CONSTRAINTS
