@@ -403,10 +403,12 @@ module ustka_attn
   // A pass's last key stands at the tile inputs in cycle 5 and the tile writes its hold register
   // on edge KEY_LATENCY. The schedule must load res_beat for lane 0, beat 0 on edge
   // KEY_LATENCY + 1 - RESULT_LAG, so that the tile samples the new hold for its first beat and
-  // the old hold is still there for the last beat of the previous pass.
+  // the old hold is still there for the last beat of the previous pass. The check holds off
+  // until the core reset has been high over the whole span, as in the sequencer.
   /* verilator lint_off TICKCOUNT */
   result_schedule: assert property (@(posedge core_clk) disable iff (!core_rst_q)
-    res_start == $past(kv_valid[0] & kv_pass_last[0], KEY_LATENCY - RESULT_LAG - 4));
+    !($past(core_rst_q, 1) & $past(core_rst_q, 8) & $past(core_rst_q, KEY_LATENCY - RESULT_LAG - 4)) |
+    (res_start == $past(kv_valid[0] & kv_pass_last[0], KEY_LATENCY - RESULT_LAG - 4)));
   /* verilator lint_on TICKCOUNT */
 
 endmodule
