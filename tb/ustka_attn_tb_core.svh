@@ -223,6 +223,7 @@
   bit           core_reset_acted = 1'b0;   // an edge has sampled core_rst_n low
   bit           done_checked     = 1'b0;   // the power-up reset has ended
   longint       reset_edges      = 0;      // edges of the current reset that sampled it low
+  int           reset_takes      = 0;      // write beats taken on those edges
 
   always @(negedge core_clk) begin : core_side
     bit wr_take;
@@ -237,7 +238,15 @@
     if (in_reset) begin
       core_reset_acted = 1'b1;
       reset_edges++;
+      if (reset_edges == 1)
+        reset_takes = 0;
+      if (wr_take)
+        reset_takes++;
+      if (wr_take && reset_edges > 1)
+        fail($sformatf("write beat taken on edge %0d of a core reset", reset_edges));
     end else begin
+      if (reset_edges > 0 && verbose)
+        note($sformatf("core reset of %0d cycles ended, %0d beats taken on its edges", reset_edges, reset_takes));
       reset_edges = 0;
     end
 

@@ -96,6 +96,8 @@
 
     wait_drained();
     read_status_quiet("workload, drained", 3'b000, count);
+    if (latency_checks < count - 3)
+      fail($sformatf("only %0d heads had their first-row bound checked", latency_checks));
 
     if (done_cycle.size() != count) begin
       fail($sformatf("%0d done pulses for %0d heads", done_cycle.size(), count));
@@ -476,6 +478,7 @@
     int steps;
     int shifts;
     int checks;
+    longint taken;
     logic [15:0] word;
     logic [15:0] written;
     logic [15:0] config_word;
@@ -506,8 +509,15 @@
     while (reset_edges < 2)
       @(negedge core_clk);
     note($sformatf("core reset in mid-traffic: %0d heads drained, row %0d of the next", heads_drained, drain_row));
+    if (reset_takes != 1)
+      fail($sformatf("the beat shown with fab_wr_ready high as the reset started was taken %0d times", reset_takes));
     drain_mode = DRAIN_ALWAYS;
     host_send_head(table_head);
+    taken = host_taken;
+    wait_core_reset_done();
+    wait_cycles(READY_AFTER_RESET + 1);
+    if (host_taken == taken)
+      fail("the beat held through the core reset was not taken after it");
     wait_drained();
     if (latency_checks != checks + 1)
       fail("the first head after the core reset did not start at idle");
