@@ -176,6 +176,7 @@ module attn_fabric_if
   logic                 beat_buf;
   logic [7:0]           beat_row;
   logic                 stage_busy;
+  logic                 stage_free;
   logic                 take_qkv;
   logic                 take_table;
   logic                 take_desc;
@@ -199,11 +200,11 @@ module attn_fabric_if
           if (beat_row >= 8'(CHUNK / 4)) begin
             take_error = 1'b1;
           end else begin
-            take_table = !tbl_busy_q[beat_buf] & !stage_busy;
+            take_table = !tbl_busy_q[beat_buf] & stage_free;
           end
         end
         TARGET_DESC: begin
-          take_desc = !qkv_busy_q[beat_buf] & !tbl_busy_q[beat_buf] & !stage_busy;
+          take_desc = !qkv_busy_q[beat_buf] & !tbl_busy_q[beat_buf] & stage_free;
         end
         default: begin
           take_error = 1'b1;
@@ -239,14 +240,17 @@ module attn_fabric_if
   end
 
   // TABLE STAGING
-  // A table beat waits here and is written one word per cycle, slot 4 * row + word. A descriptor
-  // waits until the staging register is empty. The last word is then in the write registers, and
-  // the macro takes it at least two edges before a started head can read the table.
+  // A table beat waits here and is written one word per cycle, slot 4 * row + word. The next
+  // table beat or a descriptor is taken on the edge that moves the last word to the write
+  // registers, so a burst runs at one beat in four cycles. The macro takes that word at least
+  // two edges before a started head can read the table.
   logic                 stage_clock;
   logic [ROW_W-1:0]     stage_data_q;
   logic                 stage_buf_q;
   logic [5:0]           stage_row_q;
   logic [1:0]           stage_word_q;
+
+  assign stage_free = !stage_busy | (stage_word_q == 2'd3);
 
   attn_clock_gate u_stage_gate (
     .clock       (clk),
