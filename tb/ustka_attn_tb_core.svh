@@ -8,20 +8,13 @@
   logic [139:0] host_beat        = '0;
   int           host_tag         = -1;
   int           host_gap_percent = 0;
-  bit           host_paused      = 1'b0;
   real          host_not_before  = 0.0;    // shows no new beat before this time
   longint       host_taken       = 0;
-  longint       host_taken_cycle = 0;
   longint       host_waiting_since = 0;    // cycle since which the shown beat waits
 
-  // Queues a head's beats. Table beats are left out when the buffer already holds that table.
-  task automatic host_send_head(input int slot, input bit without_table = 1'b0);
+  task automatic host_send_head(input int slot);
     for (int b = 0; b < head_beats[slot]; b++) begin
-      logic [139:0] beat;
-      beat = head_beat[slot][b];
-      if (without_table && beat_target(beat) == 3'd3)
-        continue;
-      host_queue.push_back(beat);
+      host_queue.push_back(head_beat[slot][b]);
       host_queue_tag.push_back(b == head_beats[slot] - 1 ? slot : -1);
     end
   endtask
@@ -37,8 +30,9 @@
 
   // TABLE BEAT RATE
   // A table beat occupies the staging register for four cycles, so at most one is taken in any four
-  // consecutive cycles. Beats to rows 64 to 255 are dropped and not counted. With burst_spacing set, every table beat of a burst after its first must be
-  // taken exactly four cycles after the one before, the rate that the load window counts on.
+  // consecutive cycles. Beats to rows 64 to 255 are dropped and not counted. With burst_spacing set,
+  // every table beat of a burst after its first must be taken exactly four cycles after the one before,
+  // the rate that the load window counts on.
   longint table_taken_cycle = -100;
   int     table_taken_row   = -1;
   bit     burst_spacing     = 1'b0;
@@ -70,12 +64,11 @@
   longint last_row_cycle     = -100000;
   longint first_row_cycle [$];             // F of the drained heads since the last core reset
   longint ready_low_cycle    = 0;          // last rising edge that sampled fab_rd_ready low
+  longint epoch_start_cycle  = 0;          // last release of core_rst_n
   longint done_cycle [$];
   int     latency_checks     = 0;
-  bit     check_latency      = 1'b1;
   logic [1:0] drained_errors = 2'b00;      // own errors of the heads drained since the last core reset
   logic [1:0] doorbell_errors = 2'b00;     // own errors of the heads doorbelled since then
-  logic [1:0] error_enable   = 2'b11;      // enables the test expects the next heads to start with
 
   task automatic host_doorbell(input int slot);
     bit idle;
@@ -84,7 +77,7 @@
     expect_doorbell.push_back(core_cycle);
     expect_at_idle.push_back(idle);
     heads_doorbelled++;
-    doorbell_errors |= head_own_errors[slot] & error_enable;
+    doorbell_errors |= head_own_errors[slot];
     if (verbose)
       note($sformatf("doorbell of head %s%s", head_name[slot], idle ? " at idle" : ""));
   endtask
@@ -97,10 +90,8 @@
     n = first_row_cycle.size();
     if (verbose)
       note($sformatf("first row %0d cycles after the doorbell%s", first - doorbell, idle ? " at idle" : ""));
-    if (check_latency && ready_low_cycle < doorbell) begin
-      if (PORT_LATENCY <= 0)
-        fail("the specification states no port latency L yet");
-      else if (idle) begin
+    if (ready_low_cycle < doorbell) begin
+      if (idle) begin
         latency_checks++;
         if (first - doorbell != PORT_LATENCY)
           fail($sformatf("doorbell at idle to first row took %0d cycles, the specification gives L = %0d",
@@ -136,7 +127,7 @@
     if (drain_row == POINTS) begin
       drain_row = 0;
       heads_drained++;
-      drained_errors |= head_own_errors[slot] & error_enable;
+      drained_errors |= head_own_errors[slot];
       last_row_cycle = core_cycle;
       if (verbose)
         note($sformatf("head %s drained", head_name[slot]));
@@ -178,7 +169,6 @@
   bit     core_reset_flush_host = 1'b0;    // drop the queued beats, keep the one shown
   longint core_resets           = 0;
   longint core_release_cycle    = -1;
-  longint epoch_start_cycle     = 0;
   bit     core_ready_seen       = 1'b0;
 
   task automatic core_reset(input int length, input real at_time = 0.0, input bit on_row = 1'b0);
@@ -273,7 +263,6 @@
       if (beat_target(host_beat) == 3'd3 && host_beat[135:128] < 8'd64 && !in_reset)
         table_beat_taken(host_beat[135:128]);
       host_taken++;
-      host_taken_cycle = core_cycle;
       host_valid = 1'b0;
       if (host_tag >= 0 && !in_reset)
         host_doorbell(host_tag);
@@ -297,7 +286,7 @@
     end
 
     // Host
-    if (!host_valid && !host_paused && host_queue.size() > 0 && $realtime >= host_not_before &&
+    if (!host_valid && host_queue.size() > 0 && $realtime >= host_not_before &&
         !chance(host_gap_percent)) begin
       host_beat  = host_queue.pop_front();
       host_tag   = host_queue_tag.pop_front();
