@@ -48,6 +48,6 @@ package attn_pkg;
   // TOP
   localparam int LANE_W      = $clog2(LANES);
   localparam int RESULT_LAG  = 3;          // res_beat register in the top to res_acc register in the tile
-  localparam int PORT_LATENCY = 1160;      // doorbell handshake at idle to first drained row handshake
+  localparam int PORT_LATENCY = 1163;      // doorbell handshake at idle to first drained row handshake
 
 endpackage
