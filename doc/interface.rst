@@ -300,8 +300,10 @@ Where requests meet
    * - Table beat to a buffer whose table is still in use
      - Held until the table is released after its last read in pass 0 of patch 3.
    * - Table beat while the staging register still holds words
-     - Held until the staging register is empty. At most one table beat is taken in any four consecutive
-       cycles. Q, K and V beats are not held by it.
+     - Held at the decode until the staging register is empty, so the decode takes at most one table beat
+       in any four consecutive cycles. The port takes beats up to two ahead of the decode (boundary register
+       and skid buffer), so a burst of table beats shows up to three handshakes in consecutive cycles and
+       then one every four cycles. Q, K and V beats are not held by the staging register.
    * - Descriptor to a buffer that is not free, or while table words are staged or a write is in flight
      - Held until the buffer is free and the staging register and write path are empty. The doorbell never
        overtakes its own writes, so a waiting sequencer never reads an unwritten slot (R5).
@@ -362,7 +364,8 @@ A host that sends every head's table as a burst needs 1,025 cycles of port time 
 by at least one cycle per head. The ``burst_table`` run sends such heads.
 
 With ``fab_rd_ready`` held high, let D_n be the cycle of head n's doorbell handshake and F_n that of its
-first drained row. Then F_0 = D_0 + L for a head that starts at idle, and for every later head
+first drained row. Then F_0 = D_0 + L for a head that starts at idle with no table words staged at its doorbell
+(D_0 + L <= F_0 <= D_0 + L + 3 when a table beat was taken in the four cycles before it), and for every later head
 F_n <= max(D_n + L, F_(n-1) + 1,024). L is the port-level figure of the Ustka-ATTN specification (Key
 pipeline). The testbench checks this in every run whose drain is always ready, and the ``burst_table`` run
 checks its stall against it.

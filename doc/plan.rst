@@ -273,7 +273,9 @@ of 30 in the Ustka-ATTN partition hand-off (Targets). An assertion in the RTL ch
 At the ports, the figure L is the number of cycles from the handshake of a doorbell at idle to the
 handshake of the head's first drained row, with ``fab_rd_ready`` held high. It includes the commit, the
 query gather, the 1,024 cycles of the head, the last pass's result schedule and the drain pipeline.
-L is fixed by the RTL and is stated here once the RTL is complete. The testbench checks it exactly.
+L is 1,163 cycles (``PORT_LATENCY`` in the package), for a doorbell taken with no table words staged.
+A doorbell taken while table words are still staged commits when the last word is written, which adds up
+to three cycles. The testbench checks L exactly, and the bound L to L + 3 behind a table beat.
 
 Result path
 ~~~~~~~~~~~
