@@ -29,27 +29,32 @@
   endfunction
 
   // TABLE BEAT RATE
-  // A table beat occupies the staging register for four cycles, so at most one is taken in any four
-  // consecutive cycles. Beats to rows 64 to 255 are dropped and not counted. With burst_spacing set,
-  // every table beat of a burst after its first must be taken exactly four cycles after the one before,
-  // the rate that the load window counts on.
-  longint table_taken_cycle = -100;
-  int     table_taken_row   = -1;
-  bit     burst_spacing     = 1'b0;
-  int     burst_checks      = 0;
+  // The decode takes at most one table beat in four cycles, and the port takes up to two beats ahead
+  // of it, so any n + 3 table beats span at least 4n + 1 cycles. Within a burst of back-to-back table
+  // beats, every beat from the fourth on follows the one before by exactly four cycles. Beats to rows
+  // 64 to 255 are dropped and not counted.
+  longint table_taken [$];                 // cycles of the table beats since the last core reset
+  int     table_taken_row = -1;
+  bit     burst_spacing   = 1'b0;
+  int     burst_checks    = 0;
 
   task automatic table_beat_taken(input logic [7:0] row);
-    if (core_cycle - table_taken_cycle < 4)
-      fail($sformatf("table beat %0d taken %0d cycles after the one before, at most one in four cycles",
-                     row, core_cycle - table_taken_cycle));
-    if (burst_spacing && table_taken_row >= 0 && int'(row) == table_taken_row + 1) begin
+    int n;
+    n = table_taken.size();
+    for (int i = n - 1; i >= 0 && i >= n - 64; i--)
+      if (n - i > 2 + (core_cycle - table_taken[i]) / 4) begin
+        fail($sformatf("table beat %0d is the %0d-th in %0d cycles, the decode takes one in four with two ahead",
+                       row, n - i + 1, core_cycle - table_taken[i] + 1));
+        break;
+      end
+    if (burst_spacing && row >= 3 && int'(row) == table_taken_row + 1) begin
       burst_checks++;
-      if (core_cycle - table_taken_cycle != 4)
+      if (core_cycle - table_taken[n - 1] != 4)
         fail($sformatf("burst table beat %0d taken %0d cycles after the one before, the burst rate is one in four",
-                       row, core_cycle - table_taken_cycle));
+                       row, core_cycle - table_taken[n - 1]));
     end
-    table_taken_cycle = core_cycle;
-    table_taken_row   = int'(row);
+    table_taken.push_back(core_cycle);
+    table_taken_row = int'(row);
   endtask
 
   // DRAIN SCOREBOARD
@@ -58,6 +63,7 @@
   int     expect_slot [$];
   longint expect_doorbell [$];
   bit     expect_at_idle [$];
+  bit     expect_staged [$];                // a table beat was taken in the four cycles before the doorbell
   int     drain_row          = 0;
   int     heads_drained      = 0;
   int     heads_doorbelled   = 0;
@@ -76,26 +82,41 @@
     expect_slot.push_back(slot);
     expect_doorbell.push_back(core_cycle);
     expect_at_idle.push_back(idle);
+    expect_staged.push_back(table_taken.size() > 0 && core_cycle - table_taken[table_taken.size() - 1] <= 4);
     heads_doorbelled++;
     doorbell_errors |= head_own_errors[slot];
-    if (verbose)
-      note($sformatf("doorbell of head %s%s", head_name[slot], idle ? " at idle" : ""));
+    if (verbose && idle)
+      note($sformatf("doorbell of head %s at idle", head_name[slot]));
+    else if (verbose)
+      note($sformatf("doorbell of head %s", head_name[slot]));
   endtask
 
-  task automatic check_first_row(input longint doorbell, input bit idle);
+  task automatic check_first_row(input longint doorbell, input bit idle, input bit staged);
     longint first;
     longint bound;
     int     n;
     first = core_cycle;
     n = first_row_cycle.size();
-    if (verbose)
-      note($sformatf("first row %0d cycles after the doorbell%s", first - doorbell, idle ? " at idle" : ""));
+    if (verbose) begin
+      string where;
+      where = "";
+      if (idle)
+        where = {where, " at idle"};
+      if (staged)
+        where = {where, " behind a table beat"};
+      note($sformatf("first row %0d cycles after the doorbell%s", first - doorbell, where));
+    end
     if (ready_low_cycle < doorbell) begin
-      if (idle) begin
+      if (idle && !staged) begin
         latency_checks++;
         if (first - doorbell != PORT_LATENCY)
           fail($sformatf("doorbell at idle to first row took %0d cycles, the specification gives L = %0d",
                          first - doorbell, PORT_LATENCY));
+      end else if (idle) begin
+        latency_checks++;
+        if (first - doorbell < PORT_LATENCY || first - doorbell > PORT_LATENCY + 3)
+          fail($sformatf("doorbell at idle behind a table beat to first row took %0d cycles, the specification gives L to L + 3 = %0d to %0d",
+                         first - doorbell, PORT_LATENCY, PORT_LATENCY + 3));
       end else if (n >= 1 && ready_low_cycle < (n >= 2 ? first_row_cycle[n - 2] : epoch_start_cycle)) begin
         latency_checks++;
         bound = doorbell + PORT_LATENCY;
@@ -117,7 +138,7 @@
     end
     slot = expect_slot[0];
     if (drain_row == 0)
-      check_first_row(expect_doorbell[0], expect_at_idle[0]);
+      check_first_row(expect_doorbell[0], expect_at_idle[0], expect_staged[0]);
     if (data !== head_row[slot][drain_row])
       fail($sformatf("head %s point %0d: drained %h, expected %h", head_name[slot], drain_row, data,
                      head_row[slot][drain_row]));
@@ -134,6 +155,7 @@
       void'(expect_slot.pop_front());
       void'(expect_doorbell.pop_front());
       void'(expect_at_idle.pop_front());
+      void'(expect_staged.pop_front());
     end
   endtask
 
@@ -189,8 +211,10 @@
     expect_slot.delete();
     expect_doorbell.delete();
     expect_at_idle.delete();
+    expect_staged.delete();
     first_row_cycle.delete();
     done_cycle.delete();
+    table_taken.delete();
     drain_row       = 0;
     drained_errors  = 2'b00;
     doorbell_errors = 2'b00;

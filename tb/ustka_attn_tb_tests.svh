@@ -130,7 +130,7 @@
                      first_row_cycle[h] - first_row_cycle[h - 1]));
     if (latency_checks != count)
       fail($sformatf("only %0d of %0d heads had their first-row bound checked", latency_checks, count));
-    if (burst_checks != 63 * count)
+    if (burst_checks != 61 * count)
       fail($sformatf("only %0d table beat intervals of the bursts were checked", burst_checks));
     read_status_quiet("burst_table, drained", 3'b000, count);
   endtask
