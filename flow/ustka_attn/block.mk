@@ -1,0 +1,47 @@
+TOP := build/ustka_attn
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/attn_tile")))')
+ifeq ($(TOP_RTL),)
+$(error design.json lists no RTL files for the top)
+endif
+TOP_TILE_VIEWS ?= build/attn_tile/views
+TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/attn_tile_$(corner).lib)
+TOP_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/ustka_attn/setup.tcl
+TOP_SDC := constraints/ustka_attn.func.sdc constraints/ustka_attn.shift.sdc
+TOP_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=6 flow/lib/run
+TOP_OPENROAD := openroad -no_init -threads 6 -exit
+
+# STAMPS
+$(TOP)/synth.md5: FORCE
+	@flow/lib/stamp $@ design.json $(TOP_RTL) flow/ustka_attn/synth.tcl $(TOP_TILE_VIEWS)/attn_tile_ss.lib
+$(TOP)/floorplan.md5: $(TOP)/1_synth.v FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/floorplan.tcl $(TOP_LIB) $(TOP_TILE_VIEW_FILES)
+$(TOP)/pdn.md5: $(TOP)/2_floorplan.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/pdn.tcl $(TOP_LIB)
+$(TOP)/place.md5: $(TOP)/3_pdn.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/place.tcl flow/ustka_attn/scan.tcl $(TOP_LIB) $(TOP_SDC)
+
+# STAGES
+$(TOP)/1_synth.v: $(TOP)/synth.md5
+	@$(TOP_RUN) $(TOP)/logs/1_synth.log $(YOSYS) -c flow/ustka_attn/synth.tcl
+	@grep -m1 "cells$$" $(TOP)/reports/synth_stat.txt
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.md5
+	@$(TOP_RUN) $(TOP)/logs/2_floorplan.log $(TOP_OPENROAD) flow/ustka_attn/floorplan.tcl
+$(TOP)/3_pdn.odb: $(TOP)/pdn.md5
+	@$(TOP_RUN) $(TOP)/logs/3_pdn.log $(TOP_OPENROAD) flow/ustka_attn/pdn.tcl
+$(TOP)/4_place.odb: $(TOP)/place.md5
+	@$(TOP_RUN) $(TOP)/logs/4_place.log $(TOP_OPENROAD) flow/ustka_attn/place.tcl
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-pdn top-place top-early top-check ci-top
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+top-early: $(TOP)/4_place.odb
+	signoff run signoff/ustka_attn.toml --early $< -D tile_views=$(TOP_TILE_VIEWS)
+
+top-check: $(TOP)/4_place.odb
+	TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+ci-top: top-place top-early top-check

@@ -1,0 +1,90 @@
+# Top chains by odb, after global placement. Chain c (0 to 7) already runs in the RTL from scan_in[c] through
+# both chains of tiles 2c and 2c + 1. Here it goes on from the last tile's scan_out[1] through a share of the top's
+# core_clk flops to scan_out[c]. The share of chain c lies in the half and the quarter of the die where its tiles
+# are: the west half of the flops for even c, the east half for odd c, and north to south as c grows. Chain 8 runs through the ring_clk flops.
+
+# Flops in strips of strip_width along x, from the east end to the west end of the group, up and down in turn, so
+# that a chain ends near the west edge where its scan output is.
+proc scan_serpentine {flops strip_width} {
+  set strip [expr {round($strip_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set east [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]]
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {($east - [lindex $flop 1]) / $strip}] $flop
+  }
+  set order {}
+  set upward 1
+  foreach index [lsort -integer [dict keys $strips]] {
+    set column [lsort -integer -index 2 [dict get $strips $index]]
+    if {!$upward} {
+      set column [lreverse $column]
+    }
+    lappend order {*}$column
+    set upward [expr {!$upward}]
+  }
+  # A chain must not end on a synchronizer's first stage.
+  if {[string match *stage1_q* [[lindex $order end 0] getName]] && [llength $order] > 1} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  return $order
+}
+
+proc scan_link {first order out_port} {
+  set previous $first
+  foreach flop $order {
+    [[lindex $flop 0] findITerm SI] connect $previous
+    set previous [[[lindex $flop 0] findITerm QN] getNet]
+  }
+  scan_drive_port $out_port $previous
+}
+
+proc scan_stitch_top {core_chains ring_chain {strip_width 6.0}} {
+  set block [ord::get_db_block]
+  set ring_flops {}
+  foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring_flops [get_full_name $cell] 1
+  }
+  set core {}
+  set ring {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {[dict exists $ring_flops [$inst getName]]} {
+      lappend ring [list $inst $x $y]
+    } else {
+      lappend core [list $inst $x $y]
+    }
+  }
+
+  # Core chains: halves of equal count by x, then quarters of each half by y from the north.
+  set core [lsort -integer -index 1 $core]
+  set count [llength $core]
+  set halves [list [lrange $core 0 [expr {$count / 2 - 1}]] [lrange $core [expr {$count / 2}] end]]
+  set quarters [expr {$core_chains / 2}]
+  set lengths {}
+  for {set c 0} {$c < $core_chains} {incr c} {
+    set half [lsort -integer -decreasing -index 2 [lindex $halves [expr {$c % 2}]]]
+    set part [expr {$c / 2}]
+    set count [llength $half]
+    set group [lrange $half [expr {$part * $count / $quarters}] [expr {($part + 1) * $count / $quarters - 1}]]
+    set tile [$block findInst "g_lane\\\[[expr {2 * $c + 1}]\\\].u_tile"]
+    if {$tile eq "NULL"} {
+      error "scan: no tile for lane [expr {2 * $c + 1}]"
+    }
+    set tile_out [$tile findITerm {scan_out[1]}]
+    set first [$tile_out getNet]
+    if {$first eq "NULL"} {
+      set first [odb::dbNet_create $block "scan_tile_out_$c"]
+      $tile_out connect $first
+    }
+    scan_link $first [scan_serpentine $group $strip_width] "scan_out\[$c\]"
+    lappend lengths [llength $group]
+  }
+
+  # Ring chain: from scan_in and back to scan_out on the north edge.
+  set first [[$block findBTerm "scan_in\[$ring_chain\]"] getNet]
+  scan_link $first [scan_serpentine $ring $strip_width] "scan_out\[$ring_chain\]"
+  lappend lengths [llength $ring]
+  puts "scan: top flops per chain $lengths"
+  return $lengths
+}

@@ -1,0 +1,102 @@
+yosys -import
+
+set design ustka_attn
+set out_dir build/$design
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# LIBRARIES
+set libs [list \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set seq_lib [lindex $libs end]
+foreach lib $libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# BLACK BOXES
+# The tile is a hardened block and the SRAMs are kit macros: their Liberty gives the ports, and their RTL is not read.
+set tile_views build/attn_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+read_liberty -lib $tile_views/attn_tile_ss.lib
+read_liberty -lib $lib_dir/fakeram_256x128.lib
+read_liberty -lib $lib_dir/fakeram7_256x32.lib
+
+# SOURCES
+set stream [open design.json]
+set design_json [read $stream]
+close $stream
+regexp {"files"\s*:\s*\[([^\]]*)\]} $design_json -> file_list
+set rtl_files {}
+foreach file [regexp -all -inline {"[^"]+"} $file_list] {
+  set file [string trim $file {"}]
+  if {![string match rtl/attn_tile*.sv $file]} {
+    lappend rtl_files $file
+  }
+}
+if {[info exists ::env(RTL_FILES)]} {
+  set rtl_files $::env(RTL_FILES)
+}
+
+set dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*} {
+  lappend dont_use -dont_use $pattern
+}
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+
+# READ
+read_slang -D SYNTHESIS --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+# The RTL's assertions are for simulation only.
+chformal -remove
+chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+select -set kept_flops w:* a:keep %i %ci1:+\$dff,\$_DFF_*,\$_SDFF_*,\$_DFFE_*,\$_SDFFE_*,\$_SDFFCE_*\[Q\] t:*DFF* %i
+setattr -set keep 1 @kept_flops
+opt -purge
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+setundef -zero
+
+set delay_target 941
+set constraint_file $out_dir/abc.constr
+set stream [open $constraint_file w]
+puts $stream "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $stream "set_load 3.898"
+close $stream
+# ABC's sizing commands (stime, buffer, upsize, dnsize) crash on exit once cells are barred, so mapping stops at
+# topo and sizing is left to repair in the back end.
+abc -script "+strash;dch;map -D $delay_target -B 0.9;topo" \
+  {*}$lib_args {*}$dont_use -constr $constraint_file -D $delay_target
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# REPORTS
+tee -o $report_dir/synth_check.txt check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
