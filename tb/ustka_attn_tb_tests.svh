@@ -286,24 +286,27 @@
 
   // RING CONFIGURATION
   // Configuration is written over the ring while heads run, and each head must use the configuration
-  // that it sampled at its start.
-  //   head 0: order error head, defaults (order_error raised); writes 0000 while it runs
-  //   head 1: table error head, checks off (nothing raised)
-  //   head 2: order error head, checks off (nothing raised); writes 0003 while it runs
-  //   head 3: table error head, checks on (table_error raised)
-  //   head 4: clean head behind reserved beats, dropped table rows and rows written twice (addr_error)
-  //   head 5: clean head started with error_clear (all errors cleared and held at 0)
-  //   head 6: order error head started with the checks on and no clear (order_error raised)
+  // that it sampled at its start, for its order check in pass 0 and for its table check at its drain.
+  //   head 0: order error head on defaults (order_error); 0000 arrives before its order check
+  //   head 1: table error head with the checks off; 0003 arrives before its drain (nothing raised)
+  //   head 2: table error head with the checks on (table_error)
+  //   head 3: clean head behind rows written twice, dropped table rows and reserved beats (addr_error)
+  //   head 4: clean head started with error_clear (errors cleared and held at 0)
+  //   head 5: order error head with the checks off (nothing raised); 0003 arrives while it runs
+  //   head 6: order error head with the checks on (order_error)
   task automatic test_ring_config();
     int dup_first;
     int dup_count;
     int work_first;
     int work_count;
     int order_head;
+    int order_copy;
     int table_head;
+    int table_copy;
     int clean_head;
     int clean_copy;
     int buffer;
+    longint doorbell;
     logic [15:0] config_word;
     logic [31:0] status;
     logic [47:0] chain;
@@ -314,65 +317,66 @@
     order_head = dup_first + 3;                        // buffer 1
     table_head = dup_first + 2;                        // buffer 0
     clean_head = work_first + 1;                       // buffer 1
-    copy_head_to_other_buffer(clean_head, clean_copy); // buffer 0
+    copy_head_to_other_buffer(order_head, order_copy);
+    copy_head_to_other_buffer(table_head, table_copy);
+    copy_head_to_other_buffer(clean_head, clean_copy);
 
     drain_mode = DRAIN_ALWAYS;
     host_send_head(order_head);
     host_send_head(table_head);
-    host_send_head(order_head);
-    host_send_head(table_head);
+    host_send_head(table_copy);
     power_up();
 
+    // Head 0 starts at idle within L - 1,024 cycles of its doorbell, so a write begun 20 cycles after
+    // the doorbell reaches the core after that start and before the order check of patch 1.
     wait_doorbells(1);
-    wait_cycles(300);
+    wait_cycles(20);
     ring_write(16'h0000);
-    wait_doorbells(2);
-    wait_first_rows(1);
-    wait_cycles(200);
-    ring_read(config_word, status);
-    expect_config("ring_config, checks off", config_word, 16'h0000);
 
-    // Head 4 is queued behind head 3, so its odd beats reach buffer 1 while head 2 runs there.
-    wait_doorbells(3);
+    // Head 1 follows head 0 back to back and has started 300 cycles after its doorbell.
+    wait_doorbells(2);
     wait_cycles(300);
     ring_write(16'hfff3);
-    wait_doorbells(4);
-    buffer = head_buffer(clean_head);
+    ring_read(config_word, status);
+    expect_config("ring_config, reserved bits", config_word, 16'hfff3);
+
+    // Head 3 goes to buffer 0 behind head 1: rows written twice, then the head, then dropped table
+    // rows and reserved beats, then its descriptor.
+    wait_doorbells(3);
+    buffer = head_buffer(clean_copy);
     for (int r = 0; r < 6; r++) begin
       host_send_beat({3'd0, 1'(buffer), 8'(random_below(256))}, random_row());
       host_send_beat({3'd1, 1'(buffer), 8'(random_below(256))}, random_row());
       host_send_beat({3'd2, 1'(buffer), 8'(random_below(256))}, random_row());
     end
     host_send_beat({3'd3, 1'(buffer), 8'(random_below(64))}, random_row());
-    host_send_head(clean_head);
-    host_send_beat({3'd3, 1'(buffer), 8'd64}, random_row());
-    host_send_beat({3'd3, 1'(buffer), 8'd100}, random_row());
-    host_send_beat({3'd3, 1'(buffer), 8'd255}, random_row());
-    host_send_beat({3'd5, 1'(buffer), 8'(random_below(256))}, random_row());
-    host_send_beat({3'd6, 1'(buffer), 8'(random_below(256))}, random_row());
-    host_send_beat({3'd7, 1'(buffer), 8'(random_below(256))}, random_row());
-    // The descriptor of the clean head goes last, behind the dropped beats.
+    host_send_head(clean_copy);
     begin
       logic [139:0] descriptor;
       int tag;
-      descriptor = host_queue[host_queue.size() - 7];
-      tag        = host_queue_tag[host_queue.size() - 7];
-      host_queue.delete(host_queue.size() - 7);
-      host_queue_tag.delete(host_queue_tag.size() - 7);
+      descriptor = host_queue[host_queue.size() - 1];
+      tag        = host_queue_tag[host_queue.size() - 1];
+      void'(host_queue.pop_back());
+      void'(host_queue_tag.pop_back());
+      host_send_beat({3'd3, 1'(buffer), 8'd64}, random_row());
+      host_send_beat({3'd3, 1'(buffer), 8'd100}, random_row());
+      host_send_beat({3'd3, 1'(buffer), 8'd255}, random_row());
+      host_send_beat({3'd5, 1'(buffer), 8'(random_below(256))}, random_row());
+      host_send_beat({3'd6, 1'(buffer), 8'(random_below(256))}, random_row());
+      host_send_beat({3'd7, 1'(buffer), 8'(random_below(256))}, random_row());
       host_queue.push_back(descriptor);
       host_queue_tag.push_back(tag);
     end
 
-    // Head 2 has run to its end and head 3's drain has not started: only head 0's error may show.
-    wait_first_rows(3);
+    // Heads 0 and 1 have drained and head 2's drain is a head away: only head 0's error may show.
+    wait_heads_drained(2);
     wait_ring_cycles(ROUND_TRIP_RING + 2);
     ring_read(config_word, status);
-    expect_config("ring_config, reserved bits", config_word, 16'hfff3);
     if (status[2:0] !== 3'b001)
-      fail($sformatf("ring_config, heads 1 and 2 ran with the checks off: %s", status_text(status)));
+      fail($sformatf("ring_config, head 0 on defaults and head 1 with the checks off: %s", status_text(status)));
 
     wait_drained();
-    read_status_quiet("ring_config, head 4 drained", 3'b111, 5);
+    read_status_quiet("ring_config, head 3 drained", 3'b111, 4);
 
     // Update and capture in one cycle: the update takes cfg before the capture, the capture wins over
     // the shift of the same cycle and loads the old register.
@@ -389,17 +393,28 @@
     ring_idle_inputs();
     ring_unlock();
     expect_config("ring_config, capture with update", chain[15:0], 16'h0003);
-    check_status_quiet("ring_config, capture with update", chain[47:16], 3'b111, 5);
+    check_status_quiet("ring_config, capture with update", chain[47:16], 3'b111, 4);
 
     // error_clear acts at the next head start and holds the errors at 0 while heads start with it set.
-    host_send_head(clean_copy);
+    host_send_head(clean_head);
     wait_drained();
-    read_status_quiet("ring_config, head 5 started with error_clear", 3'b000, 6);
+    read_status_quiet("ring_config, head 4 started with error_clear", 3'b000, 5);
     host_send_beat({3'd6, 1'b0, 8'd17}, random_row());
-    ring_write(16'h0003);
-    read_status_quiet("ring_config, addr_error held at 0", 3'b000, 6);
+    ring_write(16'h0000);
+    read_status_quiet("ring_config, addr_error held at 0", 3'b000, 5);
 
+    // Head 5 starts at idle with the checks off and head 6 follows it back to back with them on. The
+    // status is read after head 5's order check and before head 6 starts.
     host_send_head(order_head);
+    host_send_head(order_copy);
+    wait_doorbells(6);
+    doorbell = core_cycle;
+    wait_cycles(300);
+    ring_write(16'h0003);
+    wait_cycles(int'(doorbell + 700 - core_cycle));
+    ring_read(config_word, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("ring_config, head 5 with the checks off: %s", status_text(status)));
     wait_drained();
     read_status_quiet("ring_config, head 6 with the checks on", 3'b001, 7);
   endtask
