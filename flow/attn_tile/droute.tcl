@@ -7,10 +7,22 @@ read_constraints $func_sdc
 free_scan_enable $scan_enable
 set_flow_rc
 
+# FILL
+# Every row is filled before routing, decaps first, since the decaps carry M1 shapes that wires routed earlier
+# could break spacing to. Each Vt has its own fill, to match the implant of the cells beside it.
+set fill {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]] || $violations > 0} {
   error "detailed route left $violations violations"
 }

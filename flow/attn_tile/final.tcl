@@ -3,12 +3,11 @@ source flow/attn_tile/setup.tcl
 
 open_stage $block_dir/7_route.odb {ss}
 
-# FILL
-# Every row is filled, decaps first, so that the taps and fill meet the layout checks.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# CHECKS
 check_placement -verbose
 check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage $block_dir/8_final.odb
 write_def $block_dir/8_final.def
