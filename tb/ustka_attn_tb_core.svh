@@ -122,6 +122,8 @@
         bound = doorbell + PORT_LATENCY;
         if (first_row_cycle[n - 1] + HEAD_CYCLES > bound)
           bound = first_row_cycle[n - 1] + HEAD_CYCLES;
+        if (verbose && first != bound)
+          note($sformatf("first row %0d cycles before the bound", bound - first));
         if (first > bound)
           fail($sformatf("first row at cycle %0d, after max(D + L, F(n-1) + %0d) = %0d (D = %0d)",
                          first, HEAD_CYCLES, bound, doorbell));
