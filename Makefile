@@ -14,6 +14,7 @@ include flow/attn_tile/block.mk
 ifneq ($(wildcard flow/ustka_attn/block.mk),)
 include flow/ustka_attn/block.mk
 endif
+include scripts/checks.mk
 
 ci: ci-tile
 signoff: tile-signoff
