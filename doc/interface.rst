@@ -305,8 +305,10 @@ Where requests meet
        and skid buffer), so a burst of table beats shows up to three handshakes in consecutive cycles and
        then one every four cycles. Q, K and V beats are not held by the staging register.
    * - Descriptor to a buffer that is not free, or while table words are staged or a write is in flight
-     - Held until the buffer is free and the staging register and write path are empty. The doorbell never
-       overtakes its own writes, so a waiting sequencer never reads an unwritten slot (R5).
+     - Taken into the port's registers (up to two beats ahead of the decode) and held at the decode until
+       the buffer is free and the staging register and write path are empty. Later beats wait behind it,
+       with ``fab_wr_ready`` low once the skid buffer is full. The doorbell commits only then, so it never
+       overtakes its own writes and a waiting sequencer never reads an unwritten slot (R5).
    * - Descriptor when the run queue is full
      - Can't happen. A buffer enters the queue only when it is free, so the two entries hold two different
        buffers.
