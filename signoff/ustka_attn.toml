@@ -3,12 +3,12 @@ design = "design.json"
 patience = 3
 
 [vars]
-tile_views = "build/attn_tile"
+tile_views = "build/attn_tile/views"
 
 [files]
 synth = "build/ustka_attn/1_synth.v"
-odb = "build/ustka_attn/6_final.odb"
-gds = "build/ustka_attn/6_final.gds"
+odb = "build/ustka_attn/8_final.odb"
+gds = "build/ustka_attn/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,8 +21,8 @@ sdc = ["constraints/ustka_attn.shift.sdc"]
 [[macro]]
 name = "attn_tile"
 lef = "$tile_views/attn_tile.lef"
-gds = "$tile_views/attn_tile.gds"
-lib = { slow = "$tile_views/attn_tile_slow.lib", typical = "$tile_views/attn_tile_typical.lib", fast = "$tile_views/attn_tile_fast.lib" }
+gds = "build/attn_tile/8_final.gds"
+lib = { slow = "$tile_views/attn_tile_ss.lib", typical = "$tile_views/attn_tile_tt.lib", fast = "$tile_views/attn_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -47,7 +47,8 @@ set spine_top $row_y(2)
 
 # TILES
 # Lane k sits in row 3 - k / 4, column k % 4. North rows keep R0, so the pins on the tile's south edge face the
-# spine, and south rows are mirrored (MX) to face it too.
+# spine, and south rows are mirrored (MX) to face it too. Columns step by whole multiples of 0.432 um, the
+# site and M5 pitch, rounded down so that no channel grows past its width.
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "attn_tile"} continue
@@ -56,8 +57,8 @@ foreach inst [$block getInsts] {
   }
   set row [expr {3 - $lane / 4}]
   set column [expr {$lane % 4}]
-  set pitch [expr {$tile_width + ($row == 0 ? $outer_south_channel : $tile_channel)}]
-  set x [snap [expr {$die_margin + $column * $pitch}] 0.432]
+  set pitch [expr {floor(($tile_width + ($row == 0 ? $outer_south_channel : $tile_channel)) / 0.432) * 0.432}]
+  set x [expr {[snap $die_margin 0.432] + $column * $pitch}]
   set orientation [expr {$row >= 2 ? "R0" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] -orientation $orientation
   set tile_x($lane) $x

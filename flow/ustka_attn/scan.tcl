@@ -38,21 +38,34 @@ proc scan_link {first order out_port} {
   scan_drive_port $out_port $previous
 }
 
+# The clock port that reaches a flop, through clock gates and buffers. Before the tree there are few of either.
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set gate [$driver getInst]
+    set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+    if {[$gate findITerm $input] eq "NULL"} break
+    set net [[$gate findITerm $input] getNet]
+  }
+  error "scan: no clock port found for [$inst getName]"
+}
+
 proc scan_stitch_top {core_chains ring_chain {strip_width 6.0}} {
   set block [ord::get_db_block]
-  set ring_flops {}
-  foreach cell [all_registers -clock ring_clk -cells] {
-    dict set ring_flops [get_full_name $cell] 1
-  }
   set core {}
   set ring {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    if {[dict exists $ring_flops [$inst getName]]} {
-      lappend ring [list $inst $x $y]
-    } else {
-      lappend core [list $inst $x $y]
+    switch [scan_clock_port $inst] {
+      core_clk { lappend core [list $inst $x $y] }
+      ring_clk { lappend ring [list $inst $x $y] }
+      default { error "scan: [$inst getName] is clocked by neither core_clk nor ring_clk" }
     }
   }
 

@@ -56,4 +56,6 @@ set clock_layers M4-M7
 set slvt_limit 35
 
 # TARGETS
-set tile_utilization 0.58
+set tile_utilization_target 0.58
+set max_tile_channel 12.0
+set scan_chains 9

@@ -21,30 +21,21 @@ foreach lib $libs {
 read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # BLACK BOXES
-# The tile is a hardened block and the SRAMs are kit macros: their Liberty gives the ports, and their RTL is not read.
-set tile_views build/attn_tile/views
-if {[info exists ::env(TILE_VIEWS)]} {
-  set tile_views $::env(TILE_VIEWS)
-}
-read_liberty -lib $tile_views/attn_tile_ss.lib
+# The SRAMs are kit macros, read from their Liberty. The tile is a hardened block: its RTL is read for its ports,
+# and its body is dropped after elaboration, so that the top does not wait for the tile's views.
 read_liberty -lib $lib_dir/fakeram_256x128.lib
 read_liberty -lib $lib_dir/fakeram7_256x32.lib
 
 # SOURCES
-set stream [open design.json]
-set design_json [read $stream]
-close $stream
-regexp {"files"\s*:\s*\[([^\]]*)\]} $design_json -> file_list
-set rtl_files {}
-foreach file [regexp -all -inline {"[^"]+"} $file_list] {
-  set file [string trim $file {"}]
-  if {![string match rtl/attn_tile*.sv $file]} {
-    lappend rtl_files $file
-  }
+proc json_files {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> list
+  return [lmap file [regexp -all -inline {"[^"]+"} $list] {string trim $file {"}}]
 }
-if {[info exists ::env(RTL_FILES)]} {
-  set rtl_files $::env(RTL_FILES)
-}
+set rtl_files [lsearch -all -inline -not -glob [json_files design.json] rtl/attn_tile*]
+set tile_files [json_files designs/attn_tile.json]
 
 set dont_use {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*} {
@@ -56,6 +47,8 @@ foreach lib $libs {
 }
 
 # READ
+read_slang -D SYNTHESIS --top attn_tile {*}$tile_files
+blackbox attn_tile
 read_slang -D SYNTHESIS --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
