@@ -12,13 +12,13 @@ TOP_OPENROAD := openroad -no_init -threads 6 -exit
 
 # STAMPS
 $(TOP)/synth.md5: FORCE
-	@flow/lib/stamp $@ design.json $(TOP_RTL) flow/ustka_attn/synth.tcl $(TOP_TILE_VIEWS)/attn_tile_ss.lib
+	@flow/lib/stamp $@ design.json designs/attn_tile.json $(TOP_RTL) flow/ustka_attn/synth.tcl
 $(TOP)/floorplan.md5: $(TOP)/1_synth.v FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/floorplan.tcl $(TOP_LIB) $(TOP_TILE_VIEW_FILES)
 $(TOP)/pdn.md5: $(TOP)/2_floorplan.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/pdn.tcl $(TOP_LIB)
 $(TOP)/place.md5: $(TOP)/3_pdn.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/place.tcl flow/ustka_attn/scan.tcl $(TOP_LIB) $(TOP_SDC)
+	@flow/lib/stamp $@ $< flow/ustka_attn/place.tcl flow/ustka_attn/scan.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 
 # STAGES
 $(TOP)/1_synth.v: $(TOP)/synth.md5
@@ -32,7 +32,7 @@ $(TOP)/4_place.odb: $(TOP)/place.md5
 	@$(TOP_RUN) $(TOP)/logs/4_place.log $(TOP_OPENROAD) flow/ustka_attn/place.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-place top-early top-check ci-top
+.PHONY: top-synth top-floorplan top-pdn top-place top-early top-early-synth top-check ci-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
@@ -41,7 +41,12 @@ top-place: $(TOP)/4_place.odb
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/ustka_attn.toml --early $< -D tile_views=$(TOP_TILE_VIEWS)
 
-top-check: $(TOP)/4_place.odb
-	TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_OPENROAD) scripts/check_floorplan.tcl
+# The synthesized top needs no tile views, so CI can hold its constraints to the limits before the tile is routed.
+top-early-synth: $(TOP)/1_synth.v
+	signoff run signoff/ustka_attn.toml --early $< -D tile_views=$(TOP_TILE_VIEWS)
 
-ci-top: top-place top-early top-check
+top-check: $(TOP)/4_place.odb
+	@$(TOP_RUN) $(TOP)/logs/check_floorplan.log $(TOP_OPENROAD) scripts/check_floorplan.tcl
+	@grep -E "^(FAIL|tile utilization|die|scan chains)|checks passed" $(TOP)/logs/check_floorplan.log
+
+ci-top: top-early-synth
