@@ -52,6 +52,12 @@ chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 # Replicated registers carry keep on their wires. Their flops need it too, or opt_merge joins the copies.
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 
+# Arrays of registers become plain registers at once. Left to synth, memory_share joins the sixteen accumulator
+# words into four wide ones, and the register names no longer match the RTL.
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -booth \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
