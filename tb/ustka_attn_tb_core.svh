@@ -9,6 +9,7 @@
   int           host_tag         = -1;
   int           host_gap_percent = 0;
   real          host_not_before  = 0.0;    // shows no new beat before this time
+  longint       host_hold_cycle  = 0;      // nor in a cycle before this one
   longint       host_taken       = 0;
   longint       host_waiting_since = 0;    // cycle since which the shown beat waits
 
@@ -59,7 +60,8 @@
 
   // DRAIN SCOREBOARD
   // Heads are expected in doorbell order. For each the doorbell cycle D, whether it came at idle, and
-  // the first-row cycles F of the heads before it give the bounds of the Ustka-ATTN interface (Load window).
+  // the first-row cycle F and buffer of the head before it give the first-row figures of the Ustka-ATTN
+  // interface (Load window), which the drain checks whenever it has been ready throughout.
   int     expect_slot [$];
   longint expect_doorbell [$];
   bit     expect_at_idle [$];
@@ -68,6 +70,7 @@
   int     heads_drained      = 0;
   int     heads_doorbelled   = 0;
   longint last_row_cycle     = -100000;
+  int     last_row_buffer    = -1;         // buffer of the head drained last
   longint first_row_cycle [$];             // F of the drained heads since the last core reset
   longint ready_low_cycle    = 0;          // last rising edge that sampled fab_rd_ready low
   longint epoch_start_cycle  = 0;          // last release of core_rst_n
@@ -91,9 +94,24 @@
       note($sformatf("doorbell of head %s", head_name[slot]));
   endtask
 
-  task automatic check_first_row(input longint doorbell, input bit idle, input bit staged);
+  function automatic longint later(input longint a, input longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // First row of a later head: as soon as the head is startable. A head on the other buffer than the
+  // head before it follows that head's first row by at least HEAD_CYCLES, and one on the same buffer
+  // waits for that head's last row, taken POINTS - 1 cycles after its first. A table beat just before
+  // the doorbell can delay the doorbell by up to three cycles.
+  function automatic longint first_row_due(input longint doorbell, input longint previous, input bit same_buffer);
+    if (same_buffer)
+      return later(doorbell, previous + POINTS - 1) + PORT_LATENCY;
+    return later(doorbell + PORT_LATENCY, previous + HEAD_CYCLES);
+  endfunction
+
+  task automatic check_first_row(input longint doorbell, input bit idle, input bit staged, input int buffer);
     longint first;
-    longint bound;
+    longint low;
+    longint high;
     int     n;
     first = core_cycle;
     n = first_row_cycle.size();
@@ -119,14 +137,12 @@
                          first - doorbell, PORT_LATENCY, PORT_LATENCY + 3));
       end else if (n >= 1 && ready_low_cycle < (n >= 2 ? first_row_cycle[n - 2] : epoch_start_cycle)) begin
         latency_checks++;
-        bound = doorbell + PORT_LATENCY;
-        if (first_row_cycle[n - 1] + HEAD_CYCLES > bound)
-          bound = first_row_cycle[n - 1] + HEAD_CYCLES;
-        if (verbose && first != bound)
-          note($sformatf("first row %0d cycles before the bound", bound - first));
-        if (first > bound)
-          fail($sformatf("first row at cycle %0d, after max(D + L, F(n-1) + %0d) = %0d (D = %0d)",
-                         first, HEAD_CYCLES, bound, doorbell));
+        low  = first_row_due(doorbell, first_row_cycle[n - 1], buffer == last_row_buffer);
+        high = first_row_due(doorbell + (staged ? 3 : 0), first_row_cycle[n - 1], buffer == last_row_buffer);
+        if (first < low || first > high)
+          fail($sformatf("first row at cycle %0d, expected %0d to %0d from D = %0d, F(n-1) = %0d, %s buffer%s",
+                         first, low, high, doorbell, first_row_cycle[n - 1],
+                         buffer == last_row_buffer ? "same" : "other", staged ? ", behind a table beat" : ""));
       end
     end
     first_row_cycle.push_back(first);
@@ -140,7 +156,7 @@
     end
     slot = expect_slot[0];
     if (drain_row == 0)
-      check_first_row(expect_doorbell[0], expect_at_idle[0], expect_staged[0]);
+      check_first_row(expect_doorbell[0], expect_at_idle[0], expect_staged[0], head_buffer(slot));
     if (data !== head_row[slot][drain_row])
       fail($sformatf("head %s point %0d: drained %h, expected %h", head_name[slot], drain_row, data,
                      head_row[slot][drain_row]));
@@ -152,6 +168,7 @@
       heads_drained++;
       drained_errors |= head_own_errors[slot];
       last_row_cycle = core_cycle;
+      last_row_buffer = head_buffer(slot);
       if (verbose)
         note($sformatf("head %s drained", head_name[slot]));
       void'(expect_slot.pop_front());
@@ -221,6 +238,7 @@
     drained_errors  = 2'b00;
     doorbell_errors = 2'b00;
     last_row_cycle  = -100000;
+    last_row_buffer = -1;
     if (core_reset_flush_host) begin
       host_queue.delete();
       host_queue_tag.delete();
@@ -312,7 +330,7 @@
     end
 
     // Host
-    if (!host_valid && host_queue.size() > 0 && $realtime >= host_not_before &&
+    if (!host_valid && host_queue.size() > 0 && $realtime >= host_not_before && core_cycle >= host_hold_cycle &&
         !chance(host_gap_percent)) begin
       host_beat  = host_queue.pop_front();
       host_tag   = host_queue_tag.pop_front();

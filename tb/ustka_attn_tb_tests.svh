@@ -419,6 +419,105 @@
     read_status_quiet("ring_config, head 6 with the checks on", 3'b001, 7);
   endtask
 
+  // LATE START
+  // Workload heads follow each other on alternating buffers, each loaded in full while the head before
+  // it runs. Doorbell n is placed j cycles after cycle F(n-1) + 1,024 - L, where D + L meets the first
+  // row of a head that runs back to back, for every j from -40 to 36. Head n becomes startable in
+  // cycle 31 + j of the last frame of head n - 1, so j = -31 to 32 covers each cycle of that frame.
+  // Then come heads with a table beat taken one to three cycles before their doorbells, and doorbells
+  // that only repeat the last head on its own buffer, early and around the handshake of its last row.
+  function automatic int table_beat_index(input int slot);
+    for (int b = 0; b < head_beats[slot] - 1; b++)
+      if (beat_target(head_beat[slot][b]) == 3'd3)
+        return b;
+    return -1;
+  endfunction
+
+  // Rings the doorbell of a loaded head in cycle due. For table_gap 1 to 3, one of its table beats is
+  // sent again table_gap cycles before, followed by its first Q, K or V beats again.
+  task automatic ring_doorbell_at(input int slot, input longint due, input int table_gap);
+    int beat;
+    if (core_cycle + 3 + table_gap > due) begin
+      fail($sformatf("bench: head %s ready at cycle %0d, too late for its doorbell at %0d", head_name[slot],
+                     core_cycle, due));
+      finish_run();
+    end
+    host_hold_cycle = due - 1 - table_gap;
+    if (table_gap > 0) begin
+      beat = table_beat_index(slot);
+      host_send_beat(head_beat[slot][beat][139:128], head_beat[slot][beat][127:0]);
+      for (int g = 1; g < table_gap; g++)
+        host_send_beat(head_beat[slot][beat + g][139:128], head_beat[slot][beat + g][127:0]);
+    end
+    host_queue.push_back(head_beat[slot][head_beats[slot] - 1]);
+    host_queue_tag.push_back(slot);
+    wait_doorbells(heads_doorbelled + 1);
+    host_hold_cycle = 0;
+    if (expect_doorbell[expect_doorbell.size() - 1] != due)
+      fail($sformatf("bench: doorbell of head %s taken in cycle %0d, planned for %0d", head_name[slot],
+                     expect_doorbell[expect_doorbell.size() - 1], due));
+  endtask
+
+  task automatic test_late_start();
+    int first;
+    int count;
+    int slot;
+    int gap;
+    int offset [$];
+    int table_gap [$];
+    longint due;
+    longint first_row;
+
+    load_set("workload", first, count);
+    watchdog_cycles = 110000;
+    drain_mode = DRAIN_ALWAYS;
+    for (int j = -40; j <= 36; j++) begin
+      offset.push_back(j);
+      table_gap.push_back(0);
+    end
+    gap = 1;
+    while (gap <= 3) begin
+      slot = first + (offset.size() + 1) % count;
+      offset.push_back(12);
+      table_gap.push_back(table_beat_index(slot) >= 0 ? gap : 0);
+      if (table_beat_index(slot) >= 0)
+        gap++;
+    end
+    power_up();
+
+    // The doorbell of head n is due before F(n-1) is seen, so the plan takes F(n-1) from the figures
+    // that the scoreboard checks. Behind a table beat a first row may come up to three cycles later,
+    // which only moves the next doorbell within its frame.
+    first_row = 0;
+    for (int n = 0; n <= offset.size(); n++) begin
+      slot = first + n % count;
+      for (int b = 0; b < head_beats[slot] - 1; b++)
+        host_send_beat(head_beat[slot][b][139:128], head_beat[slot][b][127:0]);
+      wait_host_sent();
+      if (n == 0) begin
+        due = core_cycle + 8;
+        ring_doorbell_at(slot, due, 0);
+        first_row = due + PORT_LATENCY;
+      end else begin
+        due = first_row + HEAD_CYCLES - PORT_LATENCY + offset[n - 1];
+        ring_doorbell_at(slot, due, table_gap[n - 1]);
+        first_row = first_row_due(due, first_row, 1'b0);
+      end
+    end
+
+    // The last head again on its own buffer: its doorbell is held until the buffer is free, and the
+    // head waits for the drain of the one before it.
+    ring_doorbell_at(slot, core_cycle + 4, 0);
+    for (int delta = -1; delta <= 1; delta++) begin
+      wait_first_rows(offset.size() + 2 + delta + 1);
+      ring_doorbell_at(slot, first_row_cycle[first_row_cycle.size() - 1] + POINTS - 1 + delta, 0);
+    end
+    wait_drained();
+    if (latency_checks != offset.size() + 5)
+      fail($sformatf("only %0d of %0d heads had their first row checked", latency_checks, offset.size() + 5));
+    read_status_quiet("late_start, drained", 3'b000, offset.size() + 5);
+  endtask
+
   // RING ACCESS WITH A RING RESET BEHIND IT
   // Capture, shifts and an update as in ring_access, then ring_rst_n low for RING_RESET_CYCLES cycles
   // from the gap-th cycle after the update, with random commands that the stations must ignore.
@@ -759,6 +858,7 @@
       "reset_core":  test_reset_core();
       "reset_ring":  test_reset_ring();
       "reset_both":  test_reset_both();
+      "late_start":  test_late_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
