@@ -70,7 +70,8 @@
       "+test=ring_config",
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=late_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -366,8 +366,15 @@ A host that sends every head's table as a burst needs 1,025 cycles of port time 
 by at least one cycle per head. The ``burst_table`` run sends such heads.
 
 With ``fab_rd_ready`` held high, let D_n be the cycle of head n's doorbell handshake and F_n that of its
-first drained row. Then F_0 = D_0 + L for a head that starts at idle with no table words staged at its doorbell
-(D_0 + L <= F_0 <= D_0 + L + 3 when a table beat was taken in the four cycles before it), and for every later head
-F_n <= max(D_n + L, F_(n-1) + 1,024). L is the port-level figure of the Ustka-ATTN specification (Key
-pipeline). The testbench checks this in every run whose drain is always ready, and the ``burst_table`` run
-checks its stall against it.
+first drained row. A head starts as soon as it is startable, so with no table words staged at the doorbell:
+
+- F_0 = D_0 + L for a head that starts at idle.
+- F_n = max(D_n + L, F_(n-1) + 1,024) for a later head on the other buffer than the head before it.
+- F_n = max(D_n, F_(n-1) + 255) + L for a later head on the same buffer, which waits for the drain of the
+  head before it. That head's last row is taken in cycle F_(n-1) + 255.
+
+When a table beat was taken in the four cycles before the doorbell, the doorbell commits up to three
+cycles later, and F_n lies between the figure for D_n and the figure for D_n + 3 (D_0 + L <= F_0 <= D_0 + L + 3
+at idle). L is the port-level figure of the Ustka-ATTN specification (Key pipeline). The testbench checks
+these figures in every run whose drain is always ready. The ``late_start`` run places doorbells on every
+cycle of the last frame of the head before, and the ``burst_table`` run checks its stall against them.
