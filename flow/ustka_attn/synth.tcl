@@ -47,13 +47,12 @@ foreach lib $libs {
 }
 
 # READ
-read_slang -D SYNTHESIS --top attn_tile {*}$tile_files
+read_slang -D SYNTHESIS --ignore-assertions --top attn_tile {*}$tile_files
 blackbox attn_tile
-read_slang -D SYNTHESIS --top $design {*}$rtl_files
+# The RTL's assertions are for simulation only, and some use sequences that synthesis cannot read.
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
-# The RTL's assertions are for simulation only.
-chformal -remove
 chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 
 # GENERIC SYNTHESIS
