@@ -239,9 +239,6 @@ module attn_normalizer
     end
   end
 
-  // The gather of pass n + 3 refills a bank two cycles after the last row of pass n has left it.
-  bank_free: assert property (@(posedge clk) disable iff (!rst_n) !(|(bank_write & bank_read)));
-
   always_ff @(posedge clk) begin
     o_addr            <= row_point;
     row_written_buf   <= row_buf;

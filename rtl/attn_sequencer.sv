@@ -537,18 +537,4 @@ module attn_sequencer
 
   assign res_start = res_delay_q[RES_DELAY];
 
-  // CHECKS
-  // The result schedule starts in cycle KEY_LATENCY + 1 - RESULT_LAG of a pass's last key, which
-  // is what makes the tile's result register sample its hold register on edge KEY_LATENCY + 1.
-  // A core reset clears the pipeline in between, so the check holds off until the reset has
-  // been high over the whole span. Samples at most 8 cycles apart see every reset of the
-  // specified minimum length.
-  /* verilator lint_off TICKCOUNT */
-  key_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(rst_n, 1) & $past(rst_n, 8) & $past(rst_n, 15) & $past(rst_n, KEY_LATENCY + 1 - RESULT_LAG)) |
-    (res_start == $past(k0_valid_q & k0_pass_last_q, KEY_LATENCY + 1 - RESULT_LAG)));
-  /* verilator lint_on TICKCOUNT */
-
-  table_port_free: assert property (@(posedge clk) disable iff (!rst_n) !(key_table_read & gather_table_read));
-
 endmodule

@@ -351,11 +351,11 @@ module ustka_attn
       .rdata (t_rdata[b])
     );
 
-    q_port_free: assert property (@(posedge core_clk) disable iff (!core_rst_q) !(q_we[b] & q_ce[b]));
-    k_port_free: assert property (@(posedge core_clk) disable iff (!core_rst_q) !(k_we[b] & k_ce[b]));
-    v_port_free: assert property (@(posedge core_clk) disable iff (!core_rst_q) !(v_we[b] & v_ce[b]));
-    o_port_free: assert property (@(posedge core_clk) disable iff (!core_rst_q) !(o_we[b] & o_ce[b]));
-    t_port_free: assert property (@(posedge core_clk) disable iff (!core_rst_q) !(t_we[b] & t_ce[b]));
+    q_port_free: assert property (@(posedge core_clk) disable iff (!checks_on) !(q_we[b] & q_ce[b]));
+    k_port_free: assert property (@(posedge core_clk) disable iff (!checks_on) !(k_we[b] & k_ce[b]));
+    v_port_free: assert property (@(posedge core_clk) disable iff (!checks_on) !(v_we[b] & v_ce[b]));
+    o_port_free: assert property (@(posedge core_clk) disable iff (!checks_on) !(o_we[b] & o_ce[b]));
+    t_port_free: assert property (@(posedge core_clk) disable iff (!checks_on) !(t_we[b] & t_ce[b]));
   end
 
   // TILES
@@ -403,12 +403,41 @@ module ustka_attn
   // A pass's last key stands at the tile inputs in cycle 5 and the tile writes its hold register
   // on edge KEY_LATENCY. The schedule must load res_beat for lane 0, beat 0 on edge
   // KEY_LATENCY + 1 - RESULT_LAG, so that the tile samples the new hold for its first beat and
-  // the old hold is still there for the last beat of the previous pass. The check holds off
-  // until the core reset has been high over the whole span, as in the sequencer.
+  // the old hold is still there for the last beat of the previous pass.
+
+  // CHECKS
+  // The checks count their own cycles since the core_rst_n port rose and stay off for the first
+  // 31, so that nothing is judged from a random start or across a reset. This counter drives
+  // nothing else and is removed in synthesis.
+  localparam int RESULT_DELAY = KEY_LATENCY - RESULT_LAG - 4;
+  localparam int KEY_DELAY    = KEY_LATENCY + 1 - RESULT_LAG;
+
+  logic [4:0] checks_settle;
+  logic       checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_settle <= '0;
+    end else if (checks_settle != '1) begin
+      checks_settle <= checks_settle + 5'd1;
+    end
+  end
+
+  assign checks_on = core_rst_n & (&checks_settle);
+
   /* verilator lint_off TICKCOUNT */
-  result_schedule: assert property (@(posedge core_clk) disable iff (!core_rst_q)
-    !($past(core_rst_q, 1) & $past(core_rst_q, 8) & $past(core_rst_q, KEY_LATENCY - RESULT_LAG - 4)) |
-    (res_start == $past(kv_valid[0] & kv_pass_last[0], KEY_LATENCY - RESULT_LAG - 4)));
+  result_schedule: assert property (@(posedge core_clk) disable iff (!checks_on)
+    res_start == $past(kv_valid[0] & kv_pass_last[0], RESULT_DELAY));
+
+  key_latency: assert property (@(posedge core_clk) disable iff (!checks_on)
+    u_sequencer.res_start == $past(u_sequencer.k0_valid_q & u_sequencer.k0_pass_last_q, KEY_DELAY));
   /* verilator lint_on TICKCOUNT */
+
+  table_port_free: assert property (@(posedge core_clk) disable iff (!checks_on)
+    !(u_sequencer.key_table_read & u_sequencer.gather_table_read));
+
+  // The gather of pass n + 3 refills a bank two cycles after the last row of pass n has left it.
+  bank_free: assert property (@(posedge core_clk) disable iff (!checks_on)
+    !(|(u_normalizer.bank_write & u_normalizer.bank_read)));
 
 endmodule
