@@ -6,7 +6,7 @@ endif
 TILE_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/attn_tile/setup.tcl
 TILE_SDC := constraints/attn_tile.func.sdc
 TILE_RUN := BLOCK_DIR=$(TILE) flow/lib/run
-TILE_ABC_DELAY_PS ?= 780
+TILE_ABC_DELAY_PS ?= 1250
 
 # STAMPS
 $(TILE)/synth.md5: FORCE
