@@ -54,11 +54,12 @@ module attn_tile
   logic                key_group_last;
   logic                key_pass_last;
   logic [ROW_W-1:0]    key;
-  logic [ROW_W-1:0]    value;
+  logic [ROW_W-1:0]    value_low;
+  logic [ROW_W-1:0]    value_high;
   logic                query_load;
   logic [ROW_W-1:0]    query_row;
   logic [SCALE_W-1:0]  query_scale;
-  logic [DIM/2-1:0]    query_select;
+  logic [DIM-1:0]      query_select;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n[0]) begin
@@ -78,13 +79,19 @@ module attn_tile
 
   always_ff @(posedge core_clk) begin
     key         <= kv_key;
-    value       <= kv_value;
     query_row   <= q_row;
     query_scale <= q_scale;
   end
 
+  // V is captured twice, once for the low and once for the high half of the p x v partial products.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    value_low  <= kv_value;
+    value_high <= kv_value;
+  end
+
   // The query operand select is a second capture of kv_pass_first, copied because it drives 128 muxes.
-  for (genvar c = 0; c < DIM/2; c++) begin : g_query_select
+  for (genvar c = 0; c < DIM; c++) begin : g_query_select
     (* keep *)
     always_ff @(posedge core_clk) begin
       query_select[c] <= kv_pass_first;
@@ -95,9 +102,9 @@ module attn_tile
   // Marks are qualified by kv_valid here. Keys of a pass arrive on consecutive cycles, so the
   // previous key's group-last mark makes this key a group's first.
   logic        swap;
-  logic [21:6] pass_first;
+  logic [20:6] pass_first;
   logic [18:6] group_first;
-  logic [10:6] group_last;
+  logic [9:6]  group_last;
   logic [22:6] pass_last;
 
   assign swap = key_valid & key_pass_first;
@@ -106,7 +113,7 @@ module attn_tile
     if (!reset_n[1]) begin
       pass_first <= '0;
     end else begin
-      pass_first <= {pass_first[20:6], swap};
+      pass_first <= {pass_first[19:6], swap};
     end
   end
 
@@ -116,7 +123,7 @@ module attn_tile
       group_last  <= '0;
     end else begin
       group_first <= {group_first[17:6], key_valid & (key_pass_first | group_last[6])};
-      group_last  <= {group_last[9:6], key_valid & key_group_last};
+      group_last  <= {group_last[8:6], key_valid & key_group_last};
     end
   end
 
@@ -125,6 +132,68 @@ module attn_tile
       pass_last <= '0;
     end else begin
       pass_last <= {pass_last[21:6], key_valid & key_pass_last};
+    end
+  end
+
+  // MARK COPIES
+  // Where a mark selects across a whole datapath word it is registered again in copies, each with the
+  // reset of its own mark.
+  logic [2:0]         scale_first;        // stage 7, one per scale copy
+  logic [MAX_W/4-1:0] max_pass_first;     // stage 10, one per four bits of the running maximum
+  logic [MAX_W/4-1:0] max_group_first;
+  logic [1:0]         max_group_last;     // stage 10, group maximum and rescale amount
+  logic [DIM/4-1:0]   accum_pass_first;   // stage 21, one per four accumulators
+
+  for (genvar c = 0; c < 3; c++) begin : g_scale_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n[1]) begin
+        scale_first[c] <= 1'b0;
+      end else begin
+        scale_first[c] <= pass_first[6];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < MAX_W/4; c++) begin : g_max_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n[1]) begin
+        max_pass_first[c] <= 1'b0;
+      end else begin
+        max_pass_first[c] <= pass_first[9];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n[2]) begin
+        max_group_first[c] <= 1'b0;
+      end else begin
+        max_group_first[c] <= group_first[9];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_last_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n[2]) begin
+        max_group_last[c] <= 1'b0;
+      end else begin
+        max_group_last[c] <= group_last[9];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < DIM/4; c++) begin : g_accum_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!reset_n[1]) begin
+        accum_pass_first[c] <= 1'b0;
+      end else begin
+        accum_pass_first[c] <= pass_first[20];
+      end
     end
   end
 
@@ -164,15 +233,16 @@ module attn_tile
   end
 
   // DATAPATH
-  logic signed [SCORE_W-1:0]  score;
-  logic signed [T_W-1:0]      scaled;
-  logic signed [T_W-1:0]      scaled_late;
-  logic signed [MAX_W-1:0]    max_group;
-  logic [SHIFT_W-1:0]         rescale_group;
-  logic [DIM/2:0][P_W-1:0]    probability;
-  logic [SHIFT_W-1:0]         rescale;
-  logic [DIM-1:0][ACC_W-1:0]  acc_next;
-  logic [SUM_W-1:0]           sum_next;
+  logic signed [SCORE_W-1:0]      score;
+  logic signed [T_W-1:0]          scaled;
+  logic signed [T_W-1:0]          scaled_late;
+  logic signed [MAX_W-1:0]        max_group;
+  logic [SHIFT_W-1:0]             rescale_group;
+  logic [3:0]                     slope_index;
+  logic [DIM/2:0][P_W-1:0]        probability;
+  logic [DIM/4-1:0][SHIFT_W-1:0]  rescale;
+  logic [DIM-1:0][ACC_W-1:0]      acc_next;
+  logic [SUM_W-1:0]               sum_next;
 
   attn_tile_score u_score (
     .core_clk     (core_clk),
@@ -187,17 +257,18 @@ module attn_tile
     .core_clk     (core_clk),
     .score        (score),
     .scale_active (scale_active),
-    .pass_first   (pass_first[7]),
+    .pass_first   (scale_first),
     .scaled       (scaled)
   );
 
   attn_tile_max u_max (
     .core_clk     (core_clk),
     .scaled       (scaled),
-    .pass_first   (pass_first[10]),
-    .group_first  (group_first[10]),
-    .group_last   (group_last[10]),
+    .pass_first   (max_pass_first),
+    .group_first  (max_group_first),
+    .group_last   (max_group_last),
     .scaled_late  (scaled_late),
+    .slope_index  (slope_index),
     .max_group    (max_group),
     .rescale      (rescale_group)
   );
@@ -205,6 +276,7 @@ module attn_tile
   attn_tile_exp2 u_exp2 (
     .core_clk      (core_clk),
     .scaled        (scaled_late),
+    .slope_index   (slope_index),
     .group_first   (group_first[18]),
     .max_group     (max_group),
     .rescale_group (rescale_group),
@@ -216,8 +288,9 @@ module attn_tile
     .core_clk     (core_clk),
     .probability  (probability),
     .rescale      (rescale),
-    .pass_first   (pass_first[21]),
-    .value        (value),
+    .pass_first   (accum_pass_first),
+    .value_low    (value_low),
+    .value_high   (value_high),
     .acc_next     (acc_next),
     .sum_next     (sum_next)
   );

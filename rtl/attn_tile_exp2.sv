@@ -4,11 +4,12 @@ module attn_tile_exp2
 (
   input  logic                           core_clk,
   input  logic signed [T_W-1:0]          scaled,          // stage 18
+  input  logic [3:0]                     slope_index,     // stage 18, copy of the table index bits of scaled
   input  logic                           group_first,     // stage 18 mark
   input  logic signed [MAX_W-1:0]        max_group,
   input  logic [SHIFT_W-1:0]             rescale_group,
   output logic [DIM/2:0][P_W-1:0]        probability,     // stage 21, one copy per two products and one for the sum
-  output logic [SHIFT_W-1:0]             rescale          // stage 21, zero except at a group's first key
+  output logic [DIM/4-1:0][SHIFT_W-1:0]  rescale          // stage 21 copies, zero except at a group's first key
 );
 
   localparam int SLOPE_W = 9;
@@ -24,34 +25,52 @@ module attn_tile_exp2
   assign step     = scaled[TFRAC-5:0];
 
   // TABLE
-  // Entry i is 4096 * 2^(i/16) rounded, with the step to the next entry (8192 after the last).
-  logic [P_W+SLOPE_W-1:0] entry;
-  logic [P_W-1:0]         base;
-  logic [SLOPE_W-1:0]     slope;
+  // Entry i is 4096 * 2^(i/16) rounded, with the step to the next entry (8192 after the last). The step
+  // column reads its own copy of the index.
+  logic [P_W-1:0]     base;
+  logic [SLOPE_W-1:0] slope;
 
   always_comb begin
     case (index)
-      4'd0:    entry = {13'd4096, 9'd181};
-      4'd1:    entry = {13'd4277, 9'd190};
-      4'd2:    entry = {13'd4467, 9'd197};
-      4'd3:    entry = {13'd4664, 9'd207};
-      4'd4:    entry = {13'd4871, 9'd216};
-      4'd5:    entry = {13'd5087, 9'd225};
-      4'd6:    entry = {13'd5312, 9'd235};
-      4'd7:    entry = {13'd5547, 9'd246};
-      4'd8:    entry = {13'd5793, 9'd256};
-      4'd9:    entry = {13'd6049, 9'd268};
-      4'd10:   entry = {13'd6317, 9'd280};
-      4'd11:   entry = {13'd6597, 9'd292};
-      4'd12:   entry = {13'd6889, 9'd305};
-      4'd13:   entry = {13'd7194, 9'd318};
-      4'd14:   entry = {13'd7512, 9'd333};
-      default: entry = {13'd7845, 9'd347};
+      4'd0:    base = 13'd4096;
+      4'd1:    base = 13'd4277;
+      4'd2:    base = 13'd4467;
+      4'd3:    base = 13'd4664;
+      4'd4:    base = 13'd4871;
+      4'd5:    base = 13'd5087;
+      4'd6:    base = 13'd5312;
+      4'd7:    base = 13'd5547;
+      4'd8:    base = 13'd5793;
+      4'd9:    base = 13'd6049;
+      4'd10:   base = 13'd6317;
+      4'd11:   base = 13'd6597;
+      4'd12:   base = 13'd6889;
+      4'd13:   base = 13'd7194;
+      4'd14:   base = 13'd7512;
+      default: base = 13'd7845;
     endcase
   end
 
-  assign base  = entry[P_W+SLOPE_W-1:SLOPE_W];
-  assign slope = entry[SLOPE_W-1:0];
+  always_comb begin
+    case (slope_index)
+      4'd0:    slope = 9'd181;
+      4'd1:    slope = 9'd190;
+      4'd2:    slope = 9'd197;
+      4'd3:    slope = 9'd207;
+      4'd4:    slope = 9'd216;
+      4'd5:    slope = 9'd225;
+      4'd6:    slope = 9'd235;
+      4'd7:    slope = 9'd246;
+      4'd8:    slope = 9'd256;
+      4'd9:    slope = 9'd268;
+      4'd10:   slope = 9'd280;
+      4'd11:   slope = 9'd292;
+      4'd12:   slope = 9'd305;
+      4'd13:   slope = 9'd318;
+      4'd14:   slope = 9'd333;
+      default: slope = 9'd347;
+    endcase
+  end
 
   // TABLE READ AND INTERPOLATION PRODUCT (stage 19)
   // The product is truncated, so the interpolated value stays below 8192 and p never wraps.
@@ -94,8 +113,12 @@ module attn_tile_exp2
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    rescale <= rescale_20;
+  // Each copy of the rescale amount feeds the control copies of four accumulators.
+  for (genvar c = 0; c < DIM/4; c++) begin : g_rescale
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rescale[c] <= rescale_20;
+    end
   end
 
 endmodule

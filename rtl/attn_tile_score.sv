@@ -6,7 +6,7 @@ module attn_tile_score
   input  logic [ROW_W-1:0]          key,            // stage 5
   input  logic [ROW_W-1:0]          query_active,
   input  logic [ROW_W-1:0]          query_next,
-  input  logic [DIM/2-1:0]          query_select,   // stage 5, one copy per two dimensions
+  input  logic [DIM-1:0]            query_select,   // stage 5, one copy per dimension
   output logic signed [SCORE_W-1:0] score           // stage 8
 );
 
@@ -18,7 +18,7 @@ module attn_tile_score
   logic [ROW_W-1:0] query;
 
   for (genvar d = 0; d < DIM; d++) begin : g_query
-    assign query[8*d +: 8] = query_select[d/2] ? query_next[8*d +: 8] : query_active[8*d +: 8];
+    assign query[8*d +: 8] = query_select[d] ? query_next[8*d +: 8] : query_active[8*d +: 8];
   end
 
   // PRODUCTS (stage 6)
