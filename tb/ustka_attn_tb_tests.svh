@@ -294,6 +294,8 @@
   //   head 4: clean head started with error_clear (errors cleared and held at 0)
   //   head 5: order error head with the checks off (nothing raised); 0003 arrives while it runs
   //   head 6: order error head with the checks on (order_error)
+  //   head 7: table error head on buffer 1 with the table check off; 0003 arrives while it runs
+  //   head 8: table error head on buffer 0 with the table check on (table_error); 0001 arrives while it runs
   task automatic test_ring_config();
     int dup_first;
     int dup_count;
@@ -313,7 +315,7 @@
 
     load_set("duplicates", dup_first, dup_count);
     load_set("workload", work_first, work_count);
-    watchdog_cycles = 15000;
+    watchdog_cycles = 21000;
     order_head = dup_first + 3;                        // buffer 1
     table_head = dup_first + 2;                        // buffer 0
     clean_head = work_first + 1;                       // buffer 1
@@ -417,6 +419,22 @@
       fail($sformatf("ring_config, head 5 with the checks off: %s", status_text(status)));
     wait_drained();
     read_status_quiet("ring_config, head 6 with the checks on", 3'b001, 7);
+
+    // Each buffer keeps the table check sampled at its head's start, whatever arrives before the drain.
+    ring_write(16'h0001);
+    wait_ring_cycles(ROUND_TRIP_RING + 2);
+    host_send_head(table_copy);
+    wait_doorbells(8);
+    wait_cycles(300);
+    ring_write(16'h0003);
+    wait_drained();
+    read_status_quiet("ring_config, head 7 started with the table check off", 3'b001, 8);
+    host_send_head(table_head);
+    wait_doorbells(9);
+    wait_cycles(300);
+    ring_write(16'h0001);
+    wait_drained();
+    read_status_quiet("ring_config, head 8 started with the table check on", 3'b011, 9);
   endtask
 
   // LATE START
