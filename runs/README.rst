@@ -1,0 +1,42 @@
+Ustka-ATTN runs
+===============
+
+Each row is one build of a level, taken as far as the stage named. Setup figures are the worst slack at
+the SS corner with 5% OCV and 28 ps of uncertainty, hold is the worst at FF, both from the flow's own
+reports unless the row says sign-off. Overflow is global-route overflow, DRC is the router's violation
+count after detailed routing, and area is the standard-cell area after the stage. A short record of each
+run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - tile-abc780
+     - attn_tile
+     - hand-off views, sign-off without function checks
+     - +30.2 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 5,136 at synthesis
+   * - tile-abc1250
+     - attn_tile
+     - hand-off views
+     - +2.7 (global route)
+     - 0
+     - +7.9 (global route)
+     - 0
+     - 0
+     - 4,041 after route
+
+The pictures (``attn_tile.png`` and, once the top is routed, ``ustka_attn.png``) are rendered from each
+level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
