@@ -3,8 +3,8 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(
 ifeq ($(TOP_RTL),)
 $(error design.json lists no RTL files for the top)
 endif
-TOP_TILE_VIEWS ?= build/attn_tile/views
-TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/attn_tile_$(corner).lib)
+TOP_TILE_VIEWS ?= build/attn_tile
+TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach view,slow typical fast,$(TOP_TILE_VIEWS)/attn_tile_$(view).lib)
 TOP_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/ustka_attn/setup.tcl
 TOP_SDC := constraints/ustka_attn.func.sdc constraints/ustka_attn.shift.sdc
 TOP_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=6 flow/lib/run

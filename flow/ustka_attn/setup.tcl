@@ -1,10 +1,14 @@
 set design ustka_attn
 set block_dir build/$design
+if {[info exists ::env(BLOCK_DIR)]} {
+  set block_dir $::env(BLOCK_DIR)
+}
 set func_sdc constraints/ustka_attn.func.sdc
 
 # MACROS
-# The tile is read as a hardened block from its own build. TILE_VIEWS points at another folder of the same layout.
-set tile_views build/attn_tile/views
+# The tile is read as a hardened block from its own build, with the view names that its flow writes.
+# TILE_VIEWS points at another folder of the same layout.
+set tile_views build/attn_tile
 if {[info exists ::env(TILE_VIEWS)]} {
   set tile_views $::env(TILE_VIEWS)
 }
@@ -13,11 +17,14 @@ set macro_lefs [list \
   $::flow_platform/lef/fakeram7_256x32.lef \
   $tile_views/attn_tile.lef]
 
+set tile_view_names {ss slow tt typical ff fast}
+
 proc read_macro_libraries {corners} {
   foreach corner $corners {
+    set view [dict get $::tile_view_names $corner]
     read_liberty -corner $corner $::flow_lib_dir/fakeram_256x128.lib
     read_liberty -corner $corner $::flow_lib_dir/fakeram7_256x32.lib
-    read_liberty -corner $corner $::tile_views/attn_tile_$corner.lib
+    read_liberty -corner $corner $::tile_views/attn_tile_$view.lib
   }
 }
 
