@@ -47,6 +47,23 @@ module ustka_attn
     core_rst_q <= core_rst_n;
   end
 
+  // CHECK WINDOW
+  // The checks count their own cycles since the core_rst_n port rose and stay off for the first
+  // 31, so that nothing is judged from a random start or across a reset. This counter drives
+  // nothing else and is removed in synthesis.
+  logic [4:0] checks_settle;
+  logic       checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_settle <= '0;
+    end else if (checks_settle != '1) begin
+      checks_settle <= checks_settle + 5'd1;
+    end
+  end
+
+  assign checks_on = core_rst_n & (&checks_settle);
+
   for (genvar h = 0; h < 2; h++) begin : g_rst_half
     (* keep *)
     always_ff @(posedge core_clk) begin
@@ -406,24 +423,8 @@ module ustka_attn
   // the old hold is still there for the last beat of the previous pass.
 
   // CHECKS
-  // The checks count their own cycles since the core_rst_n port rose and stay off for the first
-  // 31, so that nothing is judged from a random start or across a reset. This counter drives
-  // nothing else and is removed in synthesis.
   localparam int RESULT_DELAY = KEY_LATENCY - RESULT_LAG - 4;
   localparam int KEY_DELAY    = KEY_LATENCY + 1 - RESULT_LAG;
-
-  logic [4:0] checks_settle;
-  logic       checks_on;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      checks_settle <= '0;
-    end else if (checks_settle != '1) begin
-      checks_settle <= checks_settle + 5'd1;
-    end
-  end
-
-  assign checks_on = core_rst_n & (&checks_settle);
 
   /* verilator lint_off TICKCOUNT */
   result_schedule: assert property (@(posedge core_clk) disable iff (!checks_on)

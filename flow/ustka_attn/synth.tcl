@@ -2,6 +2,9 @@ yosys -import
 
 set design ustka_attn
 set out_dir build/$design
+if {[info exists ::env(BLOCK_DIR)]} {
+  set out_dir $::env(BLOCK_DIR)
+}
 set report_dir $out_dir/reports
 file mkdir $report_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
