@@ -150,6 +150,7 @@ module ustka_attn_tb;
   endfunction
 
   `include "ustka_attn_tb_heads.svh"
+  `include "ustka_attn_tb_model.svh"
   `include "ustka_attn_tb_core.svh"
   `include "ustka_attn_tb_ring.svh"
   `include "ustka_attn_tb_tests.svh"

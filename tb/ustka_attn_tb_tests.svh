@@ -137,13 +137,29 @@
 
   // EXTREMES
   // Scores one step below an integer, large rises of the maximum, equal scores, INT8 extremes and both
-  // ends of the scale, with random gaps on both ports.
+  // ends of the scale, with random gaps on both ports. Then workload heads with eight more scales, on
+  // which every radix-4 digit of both six-bit halves of the scale takes each of its eight codes. Their
+  // rows come from the bench's model, checked first against every head of both sets.
+  function automatic logic [5:0] digit_half(input int x);
+    return {1'(x >> 1), 1'(x), 1'(x >> 2), 1'(x >> 1), 1'(x), 1'(x >> 1)};
+  endfunction
+
   task automatic test_extremes();
     int first;
     int count;
+    int work_first;
+    int work_count;
+    int copy;
+    int order [8];
 
     load_set("extremes", first, count);
-    watchdog_cycles = 14000;
+    load_set("workload", work_first, work_count);
+    for (int h = 0; h < count; h++)
+      check_model(first + h);
+    for (int h = 0; h < work_count; h++)
+      if (head_beats[work_first + h] == head_beats[first])
+        check_model(work_first + h);
+    watchdog_cycles = 26000;
     for (int h = 0; h < count; h++)
       host_send_head(first + h);
     host_gap_percent = 4;
@@ -154,6 +170,14 @@
     drain_percent = 92;
     wait_drained();
     read_status_quiet("extremes, drained", 3'b000, count);
+
+    order = '{0, 1, 2, 5, 4, 7, 0, 1};
+    for (int x = 0; x < 8; x++) begin
+      copy_head_with_scale(work_first + order[x], {digit_half(x), digit_half(7 - x)}, copy);
+      host_send_head(copy);
+    end
+    wait_drained();
+    read_status_quiet("extremes, every scale digit", 3'b000, count + 8);
   endtask
 
   // DUPLICATES
