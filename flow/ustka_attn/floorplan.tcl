@@ -97,12 +97,12 @@ set pair_width [expr {2 * $sram_width + $pair_channel}]
 set macro_y [snap [expr {$sram_y + ($sram_band - $sram_height) / 2}] 2.16]
 
 proc place_pair {unit left} {
-  global srams pair_width sram_width macro_y channel_box pair_channel
+  global srams sram_width sram_height macro_y channel_box pair_channel
   set left [snap $left 0.432]
   place_macro -macro_name [dict get $srams ${unit}0] -location [list $left $macro_y] -orientation MY
   set right [snap [expr {$left + $sram_width + $pair_channel}] 0.432]
   place_macro -macro_name [dict get $srams ${unit}1] -location [list $right $macro_y] -orientation R0
-  set channel_box($unit) [list [expr {$left + $sram_width}] $macro_y $right [expr {$macro_y + $::sram_height}]]
+  set channel_box($unit) [list [expr {$left + $sram_width}] $macro_y $right [expr {$macro_y + $sram_height}]]
   return $left
 }
 
@@ -131,7 +131,6 @@ proc dbu_box {box} {
   return [lmap value $box {expr {round($value * $::micron)}}]
 }
 odb::dbBlockage_create $block {*}[dbu_box $keepout]
-set keepout_box [list [expr {$die_width - $keepout_size}] 0 $die_width $keepout_size]
 foreach lane [array names tile_x] {
   set right [expr {$tile_x($lane) + $tile_width}]
   if {$lane / 4 == 3 && $right > [lindex $keepout 0]} {
