@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-tile_views = "build/attn_tile/views"
+tile_views = "build/attn_tile"
 layout_db = "build/ustka_attn/8_final.odb"
 
 [files]
@@ -22,8 +22,8 @@ sdc = ["constraints/ustka_attn.shift.sdc"]
 [[macro]]
 name = "attn_tile"
 lef = "$tile_views/attn_tile.lef"
-gds = "build/attn_tile/8_final.gds"
-lib = { slow = "$tile_views/attn_tile_ss.lib", typical = "$tile_views/attn_tile_tt.lib", fast = "$tile_views/attn_tile_ff.lib" }
+gds = "$tile_views/attn_tile.gds"
+lib = { slow = "$tile_views/attn_tile_slow.lib", typical = "$tile_views/attn_tile_typical.lib", fast = "$tile_views/attn_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
