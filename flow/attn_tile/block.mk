@@ -53,8 +53,16 @@ $(TILE)/attn_tile.lef: $(TILE)/views.md5
 	  VIEW_CORNER=$$corner $(TILE_RUN) $(TILE)/logs/9_liberty_$$corner.log $(OPENROAD) flow/attn_tile/liberty.tcl || exit 1; \
 	done
 
+# EARLY VIEWS
+# LEF and Liberty of the placed tile, for the top's floorplan in CI. They are never used for sign-off.
+$(TILE)/early/attn_tile.lef: $(TILE)/4_place.odb $(TILE_SDC) flow/attn_tile/views.tcl flow/attn_tile/liberty.tcl
+	@VIEW_EARLY=1 $(TILE_RUN) $(TILE)/logs/9_views_early.log $(OPENROAD) flow/attn_tile/views.tcl
+	@for corner in ss tt ff; do \
+	  VIEW_EARLY=1 VIEW_CORNER=$$corner $(TILE_RUN) $(TILE)/logs/9_liberty_early_$$corner.log $(OPENROAD) flow/attn_tile/liberty.tcl || exit 1; \
+	done
+
 # TARGETS
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-final tile-views tile \
+.PHONY: tile-views-early tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-final tile-views tile \
         tile-check tile-early tile-signoff ci-tile
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -65,6 +73,7 @@ tile-groute: $(TILE)/6_groute.odb
 tile-route: $(TILE)/7_route.odb
 tile-final: $(TILE)/8_final.odb
 tile-views: $(TILE)/attn_tile.lef
+tile-views-early: $(TILE)/early/attn_tile.lef
 tile: tile-views
 
 tile-check: $(TILE)/4_place.odb

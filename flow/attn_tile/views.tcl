@@ -1,22 +1,28 @@
 source flow/lib/flow.tcl
 source flow/attn_tile/setup.tcl
 
-open_stage $block_dir/8_final.odb {ss}
-set view_dir $block_dir
+# Early views come from the placed tile, so that CI can floorplan the top before the tile is routed.
+# They have no layout, netlist or parasitics.
+set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
+set view_dir [expr {$early ? "$block_dir/early" : $block_dir}]
+file mkdir $view_dir
+open_stage [expr {$early ? "$block_dir/4_place.odb" : "$block_dir/8_final.odb"}] {ss}
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
-# LAYOUT
-file copy -force $block_dir/8_final.gds $view_dir/$design.gds
+if {!$early} {
+  # LAYOUT
+  file copy -force $block_dir/8_final.gds $view_dir/$design.gds
 
-# NETLIST
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $view_dir/$design.v
+  # NETLIST
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $view_dir/$design.v
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
-write_spef $view_dir/$design.spef
+  # PARASITICS
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $view_dir/$design.spef
+}
 
 # CONSTRAINTS
 # The views are timed without the SDC's input drivers: write_timing_model would count the clock port's driver
