@@ -16,7 +16,28 @@ include flow/ustka_attn/block.mk
 endif
 include scripts/checks.mk
 
-ci: ci-tile
 signoff: tile-signoff
+
+# CI
+# Model, bench and mutants at both levels, the tile through global placement with its checks, early sign-off
+# of both levels, and the top's floorplan on early tile views.
+.PHONY: ci-model ci-function ci-checks ci-top-floorplan
+ci: ci-model ci-function ci-tile ci-checks ci-top ci-top-floorplan
+
+ci-model:
+	python3 -m pytest -q tests/model
+	python3 model/check_bounds.py
+
+ci-function:
+	signoff run signoff/ustka_attn.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out build/signoff/ci/ustka_attn
+	signoff run signoff/attn_tile.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out build/signoff/ci/attn_tile
+
+ci-checks: check-tile-fanout check-reset-xcheck
+
+ci-top-floorplan: tile-views-early
+	$(MAKE) TOP_TILE_VIEWS=$(TILE)/early top-pdn
+	@CHECK_STAGE=floorplan CHECK_ODB=$(TOP)/3_pdn.odb $(TOP_RUN) $(TOP)/logs/check_floorplan_ci.log \
+	  $(TOP_OPENROAD) scripts/check_floorplan.tcl
+	@grep -E "^(FAIL|tile utilization|die|scan chains)|checks passed" $(TOP)/logs/check_floorplan_ci.log
 
 FORCE:

@@ -221,55 +221,62 @@ proc next_stop {net} {
   return {}
 }
 
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
-  }
-}
-set seen [dict create]
-set counts {}
-for {set c 0} {$c < $scan_chains} {incr c} {
-  set stop [next_stop [[$block findBTerm "scan_in\[$c\]"] getNet]]
-  set length 0
-  set tile_chains {}
-  set last ""
-  while {[lindex $stop 0] in {flop tile}} {
-    set inst [lindex $stop 1]
-    if {[lindex $stop 0] eq "tile"} {
-      regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-      lappend tile_chains $lane.[lindex $stop 2]
-      set stop [next_stop [[$inst findITerm "scan_out\[[lindex $stop 2]\]"] getNet]]
-      continue
+# CI checks the top at its floorplan, before any flop is placed, so the chains are judged only on a placed
+# database. CHECK_STAGE=floorplan says so, and the check prints that the chains were not judged.
+set floorplan_only [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"}]
+if {$floorplan_only} {
+  puts "scan chains: not judged on a floorplan database"
+} else {
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
     }
-    if {[dict exists $seen [$inst getName]]} {
-      fail "scan_in\[$c\] reaches [$inst getName] a second time"
-      break
+  }
+  set seen [dict create]
+  set counts {}
+  for {set c 0} {$c < $scan_chains} {incr c} {
+    set stop [next_stop [[$block findBTerm "scan_in\[$c\]"] getNet]]
+    set length 0
+    set tile_chains {}
+    set last ""
+    while {[lindex $stop 0] in {flop tile}} {
+      set inst [lindex $stop 1]
+      if {[lindex $stop 0] eq "tile"} {
+        regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        lappend tile_chains $lane.[lindex $stop 2]
+        set stop [next_stop [[$inst findITerm "scan_out\[[lindex $stop 2]\]"] getNet]]
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        fail "scan_in\[$c\] reaches [$inst getName] a second time"
+        break
+      }
+      dict set seen [$inst getName] 1
+      set domain [scan_clock_port $inst]
+      if {$domain ne ($c == $ring_chain ? "ring_clk" : "core_clk")} {
+        fail "chain $c holds [$inst getName] on $domain"
+      }
+      incr length
+      set last [$inst getName]
+      set stop [next_stop [[$inst findITerm QN] getNet]]
     }
-    dict set seen [$inst getName] 1
-    set domain [scan_clock_port $inst]
-    if {$domain ne ($c == $ring_chain ? "ring_clk" : "core_clk")} {
-      fail "chain $c holds [$inst getName] on $domain"
+    if {$stop ne [list port "scan_out\[$c\]"]} {
+      fail "chain $c ends at '$stop', not at scan_out\[$c\]"
     }
-    incr length
-    set last [$inst getName]
-    set stop [next_stop [[$inst findITerm QN] getNet]]
+    if {[string match *stage1_q* $last]} {
+      fail "chain $c ends on the synchronizer stage $last"
+    }
+    set wanted [expr {$c == $ring_chain ? {} : [list [expr {2 * $c}].0 [expr {2 * $c}].1 [expr {2 * $c + 1}].0 [expr {2 * $c + 1}].1]}]
+    if {$tile_chains ne $wanted} {
+      fail "chain $c passes tile chains {$tile_chains}, not {$wanted}"
+    }
+    lappend counts $length
   }
-  if {$stop ne [list port "scan_out\[$c\]"]} {
-    fail "chain $c ends at '$stop', not at scan_out\[$c\]"
+  puts "scan chains: $scan_chains, top flops per chain $counts of $flops"
+  if {[dict size $seen] != $flops} {
+    fail "the chains hold [dict size $seen] of $flops scan flops"
   }
-  if {[string match *stage1_q* $last]} {
-    fail "chain $c ends on the synchronizer stage $last"
-  }
-  set wanted [expr {$c == $ring_chain ? {} : [list [expr {2 * $c}].0 [expr {2 * $c}].1 [expr {2 * $c + 1}].0 [expr {2 * $c + 1}].1]}]
-  if {$tile_chains ne $wanted} {
-    fail "chain $c passes tile chains {$tile_chains}, not {$wanted}"
-  }
-  lappend counts $length
-}
-puts "scan chains: $scan_chains, top flops per chain $counts of $flops"
-if {[dict size $seen] != $flops} {
-  fail "the chains hold [dict size $seen] of $flops scan flops"
 }
 
 foreach failure $failures {

@@ -86,4 +86,3 @@ tile-signoff: tile
 	signoff run signoff/attn_tile.toml
 
 ci-tile: tile-place tile-check tile-early
-	signoff run signoff/attn_tile.toml --only lock,design,bench
