@@ -459,7 +459,7 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
     +------------------------------------------------------------+
     west edge: fabric ports and done, level with the spine
 
-- The die is about 414 x 418 um. Tiles are about 92 x 68 um, wide side to the spine, in rows of four. The
+- The die is 433.3 x 432.0 um. Tiles are 96.8 x 71.3 um, wide side to the spine, in rows of four. The
   north rows are placed R0 and the south rows MX, so every tile's pins face the spine.
 - Channels between tiles are 12 um, except between the tiles of row 0, where they close to 3 um.
 - A 30 x 30 um keep-out at the south-east corner holds the die's thermal and process monitor.
@@ -477,26 +477,27 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-**Tile.** The estimate is 28,000 cells. At about 0.13 um2 per cell (our estimate for this mix of flops,
-multipliers and adders in the ASAP7 library, to be replaced by the first synthesis) that is 3,640 um2 of
-cells, or 6,280 um2 at 58% utilization. The outline 92 x 68 um gives 6,256 um2. The 92 um side carries
-about 540 signal pins (three 128-bit rows, 132 result bits, the scale and the controls). At the M5 pitch of
-48 nm it has 1,916 tracks, so the pins fit at every third track. Over an inner tile the outer tile's 540
-signals take 38% of the 1,437 M7 tracks across 92 um.
+**Tile.** The estimate was 28,000 cells. The first synthesis at full size gave 27,774 cells and 3,585 um2
+with the register copies of R19 (run tile-main), 0.129 um2 a cell. At 58% utilization with scan flops
+counted, the outline is 96.768 x 71.280 um, a multiple of the site width and of the row height, so a tile
+sits on the top's rows whether mirrored or not. The 96.8 um side carries about 540 signal pins on M5 at every
+fourth track.
 
-**Die width.** Four tiles and three 12 um channels take 4 x 92 + 3 x 12 = 404 um. With 5 um at each edge
-the die is 414 um wide.
+**Die width.** Four tiles and three 12 um channels take 4 x 96.768 + 3 x 12 = 423.1 um. With 5.184 um at
+each edge (a whole number of sites) the die is 433.3 um wide.
 
-**Die height.** Four tile rows (272 um), two 12 um channels between the inner and outer rows, two 12 um
-logic bands and the 88 um SRAM band take 408 um. With 5 um at each edge the die is 418 um high. The SRAM
-band holds the 84 um tall 256x128 macros with 2 um above and below.
+**Die height.** From the south, row 0 starts at 4.86 um, row 1 follows after a 12 um channel, then the south
+logic band, the 84 um SRAM band at 172.8 um, the north logic band, row 2 at 271.1 um and row 3 at 354.2 um.
+The die is 432.0 um high, so it is square within 0.3%.
 
-**Keep-out.** The keep-out covers x from 384 to 414 um and y from 0 to 30 um. With 12 um channels the
-fourth tile of row 0 would span x from 317 to 409 um and overlap it. With 3 um channels row 0 ends at
-5 + 4 x 92 + 3 x 3 = 382 um, 2 um clear of the keep-out, and the die keeps its width.
+**Keep-out.** The keep-out covers x from 403.3 to 433.3 um and y from 0 to 30 um. With 12 um channels the
+fourth tile of row 0 would end at 427.2 um and overlap it. With 3 um channels row 0 ends at
+5.184 + 4 x 96.768 + 3 x 3 = 401.3 um (400.0 um on the site grid), 3.3 um clear of the keep-out, and the die
+keeps its width.
 
 **Spine.** The eight 256x128 macros are 16.72 um wide each (134 um), the table column 8.36 um. With four
-pair channels, the I/O region and the normalizer and sequencer, the band is well inside 404 um.
+20 um pair channels, the I/O region and the normalizer and sequencer, the band is well inside 423 um. The K
+and V pairs span x from 161.1 to 272.0 um, centred on the die's middle.
 
 **IR drop.** The limit is 3% of the supply per rail, 18.9 mV at 0.63 V. It is shared between the levels,
 since their drops add: 1% (6.3 mV) inside the tile, from its M6 pins to its cells, and 2% (12.6 mV) for the
