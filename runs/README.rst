@@ -40,3 +40,34 @@ run that decided something is beside this file.
 
 The pictures (``attn_tile.png`` and, once the top is routed, ``ustka_attn.png``) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
+
+.. list-table:: Current builds
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - tile-main
+     - attn_tile
+     - hand-off views, sign-off (function checks not run)
+     - +57.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 4,064.5 after route
+   * - top-place
+     - ustka_attn
+     - placement, ideal clock
+     - +44.2
+     - 0
+     - +25.0
+     - not routed
+     - not routed
+     - 127,047 with tiles and SRAMs
