@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the bound check, `signoff run --only lock,design,bench,mutants` at both levels,
+It runs the model tests and the bound check, `signoff run --only lock,design,bench` at both levels with mutants over all modules at the top,
 the tile's flow through global placement with its floorplan, scan and fanout checks and early sign-off, the
 four-state reset check, early sign-off of the synthesized top, and the top's floorplan check on early tile
 views. The top's scan chains are judged only on a placed top, outside CI.
