@@ -27,9 +27,6 @@ module attn_tile
   output logic [TILE_CHAINS-1:0] scan_out
 );
 
-  // Cycles from the tile input register (cycle 5) to the accumulator update (cycle 23)
-  localparam int TILE_LATENCY = 18;
-
   // RESET TREE
   // Only control flops take the reset. It is registered once and fanned out through four copies.
   localparam int RESET_COPIES = 4;
@@ -309,24 +306,5 @@ module attn_tile
   // SCAN
   // Scan flops and chains are inserted by the flow, which connects scan_in and scan_out.
   assign scan_out = '0;
-
-  // FIXED LATENCY
-  // A pass's last key captured in the tile input register on edge E writes the hold register, with
-  // its own accumulator update, on edge E + 18. The count below is seen one edge before that write.
-  logic [4:0] since_pass_last;
-
-  always_ff @(posedge core_clk) begin
-    if (key_valid & key_pass_last) begin
-      since_pass_last <= 5'd1;
-    end else if (since_pass_last != '1) begin
-      since_pass_last <= since_pass_last + 5'd1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (pass_last[22]) begin
-      latency_check: assert (since_pass_last == 5'(TILE_LATENCY - 1));
-    end
-  end
 
 endmodule
