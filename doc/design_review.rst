@@ -6,7 +6,7 @@ through it. Rows R1 to R21 are the faults found then, and S1 to S3 those found w
 again after the fixes. Each row gives the failing case, its severity, the fix now in the specification,
 and the testbench run, model test or implementation run that covers it. The testbench runs are
 ``workload``, ``burst_table``, ``reset_core``, ``reset_ring``, ``reset_both``, ``backpressure``,
-``extremes``, ``duplicates``, ``reversed``, ``ring_config`` and ``latency``.
+``extremes``, ``duplicates``, ``reversed``, ``ring_config``, ``latency`` and ``late_start``.
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +123,24 @@ and the testbench run, model test or implementation run that covers it. The test
    * - R19
      - p drives 128 sinks per bit, and synthesis merges replicated registers.
      - serious
-     - p in at least four copies, delta and group controls replicated, ``res_beat`` decoded behind its
-       register, a reset register tree, keep attributes on all copies.
-     - The fanout script on the synthesized and placed tile netlists (no flop over 32 sinks)
+     - p in nine copies, the rescale and clear amounts in one copy per ten accumulator bits, the V input
+       register in two halves and the scale register in three slices, the running-maximum marks copied,
+       ``res_beat`` decoded behind its register, a reset register tree, keep attributes on all copies.
+     - ``make check-tile-fanout``: worst 28 sinks on the synthesized, placed and routed tile (run
+       tile-main), where the first netlist had 133 flops over 32 (run tile-abc780)
    * - R20
      - The sum of 16 products takes 850 to 1,000 ps with OCV against 913 ps.
      - moderate
-     - The spare latency allows a split, with the V delay moved by one.
-     - The first placed tile's slack at the slow corner
+     - The sum is split into four partial sums of four and a final sum (stages 7 and 8) in the 23-cycle
+       pipeline. No further split was needed.
+     - Run tile-main: +61.7 ps after placement and +57.3 ps at sign-off at SS. The score stage is not among
+       the worst paths, which are p x v and score x scale.
    * - R21
      - About 1,200 SRAM inputs need 50 ps of hold at every corner, perhaps 6,000 buffers beyond the top's
        estimate.
      - moderate
      - Room in the pair channels, counted against the top's cell ceiling.
-     - Fast-corner hold after the top's clock tree
+     - Fast-corner hold after the top's clock tree. Not run yet: the top is placed only (run top-place).
    * - S1
      - The head scale has no source, and the ring can't tie a scale to its head.
      - serious
