@@ -55,13 +55,13 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - Cell area (um2)
    * - tile-main
      - attn_tile
-     - hand-off views, sign-off (function checks not run)
-     - +57.3 (sign-off)
+     - hand-off views, whole sign-off run (mutants fail)
+     - +56.8 (sign-off)
      - 0
-     - +5.5 (sign-off)
+     - +4.5 (sign-off)
      - 0
      - 0
-     - 4,064.5 after route
+     - 4,080.4 (sign-off)
    * - top-place
      - ustka_attn
      - placement, ideal clock

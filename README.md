@@ -11,27 +11,28 @@ the sequencer, the K/V broadcast, the normalizer, the control ring and ten SRAM 
 The routed tile (96.8 x 71.3 um, run tile-main). Signal pins are on M5 along the south edge, which faces
 the SRAM spine in the top.
 
-**Status: not signed off.** The tile is routed and passes every physical, timing and logic check of
-sign-off that ran. The top is placed on its floorplan with the real tile views, and is not yet routed. The
+**Status: not signed off.** The tile is routed, and its whole sign-off run passes 25 checks and fails
+mutants (25 of 30 caught, bar 85%). The top is placed on its floorplan with the real tile views, and is not yet routed. The
 open items are in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +57.3 ps (SS, extracted), hold +5.5 ps (FF) | tile-main, sign-off |
+| Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +56.8 ps (SS, extracted), hold +4.5 ps (FF) | tile-main, sign-off |
 | | | top setup +44.2 ps, hold +25.0 ps after placement (ideal clock) | top-place |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 16 x 29,488 (tile after global route) + 28,051 (top after placement) = 499,859 | tile-main, top-place |
-| Tile utilization | 58% | 58.5% at the floorplan, 59.7% placed | tile-main, floorplan check |
+| Cells | about 467,000 placed | 16 x 29,728 (routed tile) + 28,051 (top after placement) = 503,699, 8% over | tile-main, top-place |
+| Tile utilization | 58% | 58.7% at the floorplan, 59.7% placed | tile-main, floorplan check |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | top-place, floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | top-place, floorplan check |
-| SLVT share | at most 35% of cells | 0.5% in the tile after global route | tile-main |
+| SLVT share | at most 35% of cells | 0.44% in the tile after global route; top 1 cell | tile-main, top-place |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | tile-main, `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.43% on the earlier tile build; top not measured | tile-abc780 |
-| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; judged by early sign-off | CI |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top not measured | tile-main |
+| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; early sign-off passes on the synthesized and placed top | CI, top-place |
+| Power | | tile 16.8 mW on the workload (sign-off) | tile-main |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
