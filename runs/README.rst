@@ -65,9 +65,9 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
    * - top-place
      - ustka_attn
      - placement, ideal clock
-     - +44.2
+     - +50.4
      - 0
-     - +25.0
-     - not routed
+     - +25.1
+     - 29,313 (estimate)
      - not routed
      - 127,047 with tiles and SRAMs

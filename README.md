@@ -12,7 +12,8 @@ The routed tile (96.8 x 71.3 um, run tile-main). Signal pins are on M5 along the
 the SRAM spine in the top.
 
 **Status: not signed off.** The tile is routed, and its whole sign-off run passes 25 checks and fails
-mutants (25 of 30 caught, bar 85%). The top is placed on its floorplan with the real tile views, and is not yet routed. The
+mutants (25 of 30 caught, bar 85%). The top is placed on its floorplan with the tile's views, and is not yet routed: its global-route
+estimate shows overflow over the inner tile rows, whose cause is open. The
 open items are in `signoff/pending`.
 
 ## Targets
@@ -20,11 +21,11 @@ open items are in `signoff/pending`.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +56.8 ps (SS, extracted), hold +4.5 ps (FF) | tile-main, sign-off |
-| | | top setup +44.2 ps, hold +25.0 ps after placement (ideal clock) | top-place |
+| | | top setup +50.4 ps, hold +25.1 ps after placement (ideal clock) | top-place |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 16 x 29,728 (routed tile) + 28,051 (top after placement) = 503,699, 8% over | tile-main, top-place |
+| Cells | about 467,000 placed | 16 x 29,728 (routed tile) + 28,080 (top after placement) = 503,728, 8% over | tile-main, top-place |
 | Tile utilization | 58% | 58.7% at the floorplan, 59.7% placed | tile-main, floorplan check |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | top-place, floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | top-place, floorplan check |
