@@ -133,7 +133,7 @@ and the testbench run, model test or implementation run that covers it. The test
      - moderate
      - The sum is split into four partial sums of four and a final sum (stages 7 and 8) in the 23-cycle
        pipeline. No further split was needed.
-     - Run tile-main: +61.7 ps after placement and +57.3 ps at sign-off at SS. The score stage is not among
+     - Run tile-main: +56.8 ps at sign-off at SS, after repair from -40.6 ps at placement. The score stage is not among
        the worst paths, which are p x v and score x scale.
    * - R21
      - About 1,200 SRAM inputs need 50 ps of hold at every corner, perhaps 6,000 buffers beyond the top's

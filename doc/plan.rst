@@ -477,7 +477,7 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-**Tile.** The estimate was 28,000 cells. The first synthesis at full size gave 27,774 cells and 3,585 um2
+**Tile.** The estimate was 28,000 cells. The full-size synthesis gave 27,812 cells and 3,590 um2
 with the register copies of R19 (run tile-main), 0.129 um2 a cell. At 58% utilization with scan flops
 counted, the outline is 96.768 x 71.280 um, a multiple of the site width and of the row height, so a tile
 sits on the top's rows whether mirrored or not. The 96.8 um side carries about 540 signal pins on M5 at every
