@@ -21,7 +21,7 @@ module ustka_attn_tb;
   localparam int ST_COMMITTED = 4;
 
   // BENCH LIMITS
-  localparam int MAX_HEADS    = 24;
+  localparam int MAX_HEADS    = 32;
   localparam int MAX_BEATS    = 1024;
   localparam int MAX_FAILURES = 20;
 

@@ -182,19 +182,48 @@
       fail($sformatf("bench: the model differs from the vectors in %0d rows of head %s", wrong, head_name[slot]));
   endtask
 
-  // Copies a head into a new slot with another scale in its descriptor, and models its rows.
-  task automatic copy_head_with_scale(input int slot, input logic [11:0] scale, output int copy);
-    copy = heads_loaded;
+  function automatic logic [127:0] row_near(input int center);
+    logic [127:0] row;
+    int value;
+    for (int d = 0; d < dims; d++) begin
+      value = center + random_between(-2, 2);
+      if (value > 127)
+        value = 127;
+      if (value < -128)
+        value = -128;
+      row[8 * d +: 8] = 8'(value);
+    end
+    return row;
+  endfunction
+
+  // Builds a head whose scores straddle a power of two in every patch. The elements of a query row are
+  // near 125 in passes 0 and 2 and near -125 in passes 1 and 3, and those of a key row in patch P near
+  // 2^(P+3) + w with w from -2 to 2 for each key. The scores of a query then lie within a few percent on
+  // both sides of +-2^(P+14), close enough for all keys to count. Slot s names point s in both orders,
+  // with rising code tags, and the beats are interleaved as the workload host sends them.
+  task automatic make_wide_head(input int buffer, input logic [11:0] scale, output int slot);
+    int n;
+    logic [127:0] words;
+    slot = heads_loaded;
     heads_loaded++;
     if (heads_loaded > MAX_HEADS) begin
       fail("head store full");
       finish_run();
     end
-    for (int b = 0; b < head_beats[slot]; b++)
-      head_beat[copy][b] = head_beat[slot][b];
-    head_beat[copy][head_beats[slot] - 1][11:0] = scale;
-    head_beats[copy] = head_beats[slot];
-    head_name[copy]  = $sformatf("%s with scale %h", head_name[slot], scale);
-    model_head(copy);
-    head_errors[copy] = head_own_errors[copy];
+    n = 0;
+    for (int r = 0; r < keys; r++) begin
+      for (int j = 0; j < 4; j++)
+        words[32 * j +: 32] = {16'(4 * r + j), 8'(4 * r + j), 8'(4 * r + j)};
+      head_beat[slot][n++] = {3'd3, 1'(buffer), 8'(r), words};
+      for (int p = 4 * r; p < 4 * r + 4; p++) begin
+        head_beat[slot][n++] = {3'd0, 1'(buffer), 8'(p), row_near((p / 16) % 2 == 0 ? 125 : -125)};
+        head_beat[slot][n++] = {3'd1, 1'(buffer), 8'(p), row_near((8 << (p / keys)) + random_between(-2, 2))};
+        head_beat[slot][n++] = {3'd2, 1'(buffer), 8'(p), random_row()};
+      end
+    end
+    head_beat[slot][n++] = {3'd4, 1'(buffer), 8'd0, 128'(scale)};
+    head_beats[slot] = n;
+    head_name[slot]  = $sformatf("wide/%0d with scale %h", slot, scale);
+    model_head(slot);
+    head_errors[slot] = head_own_errors[slot];
   endtask

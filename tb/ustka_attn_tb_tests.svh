@@ -137,9 +137,10 @@
 
   // EXTREMES
   // Scores one step below an integer, large rises of the maximum, equal scores, INT8 extremes and both
-  // ends of the scale, with random gaps on both ports. Then workload heads with eight more scales, on
-  // which every radix-4 digit of both six-bit halves of the scale takes each of its eight codes. Their
-  // rows come from the bench's model, checked first against every head of both sets.
+  // ends of the scale, with random gaps on both ports. Then eight heads of the bench's own whose scores
+  // spread over the whole range, with scales on which every radix-4 digit of both six-bit halves takes
+  // each of its eight codes. Their rows come from the bench's model, checked first against the heads
+  // of this set and the workload set.
   function automatic logic [5:0] digit_half(input int x);
     return {1'(x >> 1), 1'(x), 1'(x >> 2), 1'(x >> 1), 1'(x), 1'(x >> 1)};
   endfunction
@@ -149,8 +150,7 @@
     int count;
     int work_first;
     int work_count;
-    int copy;
-    int order [8];
+    int wide;
 
     load_set("extremes", first, count);
     load_set("workload", work_first, work_count);
@@ -171,10 +171,9 @@
     wait_drained();
     read_status_quiet("extremes, drained", 3'b000, count);
 
-    order = '{0, 1, 2, 5, 4, 7, 0, 1};
     for (int x = 0; x < 8; x++) begin
-      copy_head_with_scale(work_first + order[x], {digit_half(x), digit_half(7 - x)}, copy);
-      host_send_head(copy);
+      make_wide_head(x % 2, {digit_half(x), digit_half(7 - x)}, wide);
+      host_send_head(wide);
     end
     wait_drained();
     read_status_quiet("extremes, every scale digit", 3'b000, count + 8);
@@ -464,7 +463,7 @@
   // LATE START
   // Workload heads follow each other on alternating buffers, each loaded in full while the head before
   // it runs. Doorbell n is placed j cycles after cycle F(n-1) + 1,024 - L, where D + L meets the first
-  // row of a head that runs back to back, for every j from -40 to 36. Head n becomes startable in
+  // row of a head that runs back to back, for every j from -33 to 34. Head n becomes startable in
   // cycle 31 + j of the last frame of head n - 1, so j = -31 to 32 covers each cycle of that frame.
   // Then come heads with a table beat taken one to three cycles before their doorbells, and doorbells
   // that only repeat the last head on its own buffer, early and around the handshake of its last row.
@@ -511,9 +510,9 @@
     longint first_row;
 
     load_set("workload", first, count);
-    watchdog_cycles = 110000;
+    watchdog_cycles = 100000;
     drain_mode = DRAIN_ALWAYS;
-    for (int j = -40; j <= 36; j++) begin
+    for (int j = -33; j <= 34; j++) begin
       offset.push_back(j);
       table_gap.push_back(0);
     end
