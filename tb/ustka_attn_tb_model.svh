@@ -1,6 +1,6 @@
   // HEAD MODEL
   // The arithmetic of the Ustka-ATTN specification (Arithmetic), bit-exact, for heads that the bench
-  // derives from the vector sets. It is checked against the rows of the sets before it is used.
+  // builds itself. It is checked against the rows of the vector sets before it is used.
   // Loop bounds are variables, so that Verilator keeps these loops as loops.
   int keys   = 64;
   int group  = 8;
