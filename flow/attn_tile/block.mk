@@ -9,8 +9,10 @@ TILE_RUN := BLOCK_DIR=$(TILE) flow/lib/run
 TILE_ABC_DELAY_PS ?= 1250
 
 # STAMPS
+# Synthesis reads only the JSON's file list, so the stamp holds the list and not the JSON, and a bench setting
+# starts no build.
 $(TILE)/synth.md5: FORCE
-	@flow/lib/stamp $@ designs/attn_tile.json $(TILE_RTL) flow/attn_tile/synth.tcl -- ABC_DELAY_PS=$(TILE_ABC_DELAY_PS)
+	@flow/lib/stamp $@ $(TILE_RTL) flow/attn_tile/synth.tcl -- ABC_DELAY_PS=$(TILE_ABC_DELAY_PS) $(TILE_RTL)
 $(TILE)/floorplan.md5: $(TILE)/1_synth.v FORCE
 	@flow/lib/stamp $@ $< flow/attn_tile/floorplan.tcl $(TILE_LIB)
 $(TILE)/pdn.md5: $(TILE)/2_floorplan.odb FORCE

@@ -12,7 +12,7 @@ TOP_OPENROAD := openroad -no_init -threads 6 -exit
 
 # STAMPS
 $(TOP)/synth.md5: FORCE
-	@flow/lib/stamp $@ design.json designs/attn_tile.json $(TOP_RTL) flow/ustka_attn/synth.tcl
+	@flow/lib/stamp $@ $(TOP_RTL) $(TILE_RTL) flow/ustka_attn/synth.tcl -- $(TOP_RTL) $(TILE_RTL)
 $(TOP)/floorplan.md5: $(TOP)/1_synth.v FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/floorplan.tcl $(TOP_LIB) $(TOP_TILE_VIEW_FILES)
 $(TOP)/pdn.md5: $(TOP)/2_floorplan.odb FORCE
