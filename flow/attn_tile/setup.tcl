@@ -25,6 +25,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # REPAIR
-# Hold inside a tile reads a few ps worse in flat timing than alone, so the tile keeps a margin.
-set hold_margin 8
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than alone. A margin of 8 ps left +4.5 ps at the fast
+# corner in sign-off (run tile-main), so the margin is 16.
+set hold_margin 16
 set slvt_limit 35

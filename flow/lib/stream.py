@@ -1,4 +1,5 @@
 """Stream a routed DEF to GDS with KLayout, using the ASAP7 platform's technology and layer map."""
+import fnmatch
 import os
 import sys
 
@@ -29,11 +30,26 @@ for cell in layout.each_cell():
 for vt in vts:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 
+# MACROS
+# Each macro's GDS fills the empty cell that the DEF left. Its standard cells and vias are already in the layout
+# with the same names, and a generated via's name gives all its sizes, so the copies from the macro are skipped.
+# The fakeram SRAMs have no layout in the kit and stay black boxes.
+black_boxes = [pattern for pattern in os.environ.get("STREAM_BLACK_BOXES", "").split() if pattern]
+macro_files = os.environ.get("STREAM_MACROS", "").split()
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and cell.is_empty():
+        cell.ghost_cell = True
+macro_options = pya.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for macro_file in macro_files:
+    layout.read(macro_file, macro_options)
+
 # OUTPUT
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in result.each_cell()
+         if cell.is_empty() and not any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in black_boxes)]
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout, for example {empty[:5]}")
 result.write(gds_file)
