@@ -227,3 +227,94 @@
     model_head(slot);
     head_errors[slot] = head_own_errors[slot];
   endtask
+
+  // Builds a head whose scores are all equal, so that every key of a pass gets the same p and every
+  // output is the exact mean of 64 V elements. Query and key elements share their signs. The V columns
+  // of patches 0 and 2 sum to odd values and those of patches 1 and 3 to 64m + 32, an exact tie, which
+  // rounds down to even for m even and up for m odd. Patch 1 gets the ties that round down and patch 3
+  // the others, or the other way round with raised_first. With an odd p every accumulator ends patches
+  // 0 and 2 odd, so a clear at the next pass's first key that keeps any bit moves the ties that round
+  // down off their result.
+  task automatic make_tie_head(input int buffer, input int query_magnitude, input int key_magnitude,
+                               input logic [11:0] scale, input bit raised_first, output int slot);
+    int n;
+    int column;
+    int last;
+    int residue;
+    bit raised;
+    logic [15:0] signs;
+    logic [127:0] query;
+    logic [127:0] key;
+    logic [127:0] words;
+    logic [127:0] values [POINTS];
+
+    slot = heads_loaded;
+    heads_loaded++;
+    if (heads_loaded > MAX_HEADS) begin
+      fail("head store full");
+      finish_run();
+    end
+
+    signs = 16'(next_random());
+    for (int d = 0; d < dims; d++) begin
+      query[8 * d +: 8] = 8'(signs[d] ? -query_magnitude : query_magnitude);
+      key[8 * d +: 8]   = 8'(signs[d] ? -key_magnitude : key_magnitude);
+    end
+
+    // V columns
+    for (int p = 0; p < points; p++)
+      for (int d = 0; d < dims; d++)
+        values[p][8 * d +: 8] = 8'(random_between(-100, 100));
+    for (int patch = 0; patch < points / keys; patch++) begin
+      raised = (patch == 1) == raised_first;
+      for (int d = 0; d < dims; d++) begin
+        column = 0;
+        for (int k = 0; k < keys - 1; k++)
+          column += element(values[keys * patch + k], d);
+        if (patch % 2 == 0) begin
+          last = random_between(-100, 100);
+          if ((column + last) % 2 == 0)
+            last = last + 1;
+        end else begin
+          residue = ((raised ? 96 : 32) - column) % 128;
+          if (residue < 0)
+            residue += 128;
+          last = chance(50) ? residue : residue - 128;
+        end
+        values[keys * patch + keys - 1][8 * d +: 8] = 8'(last);
+      end
+    end
+
+    n = 0;
+    for (int r = 0; r < keys; r++) begin
+      for (int j = 0; j < 4; j++)
+        words[32 * j +: 32] = {16'(4 * r + j), 8'(4 * r + j), 8'(4 * r + j)};
+      head_beat[slot][n++] = {3'd3, 1'(buffer), 8'(r), words};
+      for (int p = 4 * r; p < 4 * r + 4; p++) begin
+        head_beat[slot][n++] = {3'd0, 1'(buffer), 8'(p), query};
+        head_beat[slot][n++] = {3'd1, 1'(buffer), 8'(p), key};
+        head_beat[slot][n++] = {3'd2, 1'(buffer), 8'(p), values[p]};
+      end
+    end
+    head_beat[slot][n++] = {3'd4, 1'(buffer), 8'd0, 128'(scale)};
+    head_beats[slot] = n;
+    head_name[slot]  = $sformatf("tie/%0d with scale %h", slot, scale);
+    model_head(slot);
+    head_errors[slot] = head_own_errors[slot];
+
+    // The model has filled its table, so the common p can be checked for the odd value that the
+    // head needs.
+    begin
+      longint t;
+      int fraction;
+      int p;
+      t        = floor_shift(longint'(dims * query_magnitude * key_magnitude) * scale, 12);
+      fraction = int'(t & 255);
+      p = exp2_table[fraction >> 4] +
+          (((exp2_table[(fraction >> 4) + 1] - exp2_table[fraction >> 4]) * (fraction & 15)) >> 4);
+      if (p % 2 == 0) begin
+        fail($sformatf("bench: head %s has the even p %0d", head_name[slot], p));
+        finish_run();
+      end
+    end
+  endtask

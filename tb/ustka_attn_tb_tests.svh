@@ -140,7 +140,8 @@
   // ends of the scale, with random gaps on both ports. Then eight heads of the bench's own whose scores
   // spread over the whole range, with scales on which every radix-4 digit of both six-bit halves takes
   // each of its eight codes. Their rows come from the bench's model, checked first against the heads
-  // of this set and the workload set.
+  // of this set and the workload set. Two heads of equal scores end with exact rounding ties behind
+  // passes that leave every accumulator odd.
   function automatic logic [5:0] digit_half(input int x);
     return {1'(x >> 1), 1'(x), 1'(x >> 2), 1'(x >> 1), 1'(x), 1'(x >> 1)};
   endfunction
@@ -151,6 +152,7 @@
     int work_first;
     int work_count;
     int wide;
+    int tie;
 
     load_set("extremes", first, count);
     load_set("workload", work_first, work_count);
@@ -159,7 +161,7 @@
     for (int h = 0; h < work_count; h++)
       if (head_beats[work_first + h] == head_beats[first])
         check_model(work_first + h);
-    watchdog_cycles = 26000;
+    watchdog_cycles = 30000;
     for (int h = 0; h < count; h++)
       host_send_head(first + h);
     host_gap_percent = 4;
@@ -177,6 +179,15 @@
     end
     wait_drained();
     read_status_quiet("extremes, every scale digit", 3'b000, count + 8);
+
+    // Scores of 64 with scale 1,024 give t = 16 and p = 4,277, and scores of -64 with scale 3,840 give
+    // t = -60 and p = 6,965.
+    make_tie_head(0, 1, 4, 12'd1024, 1'b0, tie);
+    host_send_head(tie);
+    make_tie_head(1, 1, -4, 12'd3840, 1'b1, tie);
+    host_send_head(tie);
+    wait_drained();
+    read_status_quiet("extremes, ties", 3'b000, count + 10);
   endtask
 
   // DUPLICATES
