@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=extremes"],
     "instance": "dut.g_lane[0].u_tile"
   },
   "spec": "doc/plan.rst",
