@@ -63,8 +63,17 @@ $(TILE)/early/attn_tile.lef: $(TILE)/4_place.odb $(TILE_SDC) flow/attn_tile/view
 	  VIEW_EARLY=1 VIEW_CORNER=$$corner $(TILE_RUN) $(TILE)/logs/9_liberty_early_$$corner.log $(OPENROAD) flow/attn_tile/liberty.tcl || exit 1; \
 	done
 
+# SLACK BY STAGE
+TILE_SLACK_STAGES := 1_synth 4_place 5_cts 6_groute 7_route
+tile-slack: $(foreach stage,$(TILE_SLACK_STAGES),$(TILE)/reports/$(stage).slack)
+	python3 scripts/slack_table.py $(TILE) build/signoff/attn_tile/report.json runs/tile-slack.rst
+$(TILE)/reports/1_synth.slack: $(TILE)/1_synth.v scripts/stage_slack.tcl $(TILE_SDC)
+	@SLACK_STAGE=1_synth $(TILE_RUN) $(TILE)/logs/slack_1_synth.log $(OPENROAD) scripts/stage_slack.tcl
+$(TILE)/reports/%.slack: $(TILE)/%.odb scripts/stage_slack.tcl $(TILE_SDC)
+	@SLACK_STAGE=$* $(TILE_RUN) $(TILE)/logs/slack_$*.log $(OPENROAD) scripts/stage_slack.tcl
+
 # TARGETS
-.PHONY: tile-views-early tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-final tile-views tile \
+.PHONY: tile-slack tile-views-early tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-final tile-views tile \
         tile-check tile-early tile-signoff ci-tile
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb

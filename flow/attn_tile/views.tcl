@@ -19,6 +19,11 @@ if {!$early} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $view_dir/$design.v
 
   # PARASITICS
+  # The technology LEF gives the cuts no resistance, so extraction would leave every via out. They get the
+  # platform's figures from its setRC.tcl, and V9 that of V8.
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
   write_spef $view_dir/$design.spef
