@@ -1,0 +1,260 @@
+source flow/lib/flow.tcl
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set result_file $::env(FLAT_RESULT)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set tile_spef $::env(FLAT_TILE_SPEF)
+set sdc $::env(FLAT_SDC_DIR)/ustka_attn.$mode.sdc
+set lanes 16
+file delete -force $result_file
+set results {}
+
+# The top's SPEF may be left out only while the top is not routed. Its nets then have no parasitics and the
+# annotation is not judged.
+set without_top_spef [expr {[info exists ::env(FLAT_DEVELOPMENT_NO_TOP_SPEF)] && $::env(FLAT_DEVELOPMENT_NO_TOP_SPEF) eq "1"}]
+
+# INPUTS
+set libraries [corner_libraries $corner {L SL}]
+lappend libraries $::flow_lib_dir/fakeram_256x128.lib $::flow_lib_dir/fakeram7_256x32.lib
+set inputs [list $top_netlist $tile_netlist $tile_spef $sdc {*}$libraries]
+if {!$without_top_spef} {
+  lappend inputs $top_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+
+# LIBRARIES
+foreach file $libraries {
+  read_liberty $file
+}
+
+# NETLISTS
+# A module that is not read is an error rather than a black box.
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design -no_black_boxes ustka_attn
+
+set tile_cells -1
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set name "g_lane\[$lane\].u_tile"
+  set tile [sta::find_instance $name]
+  if {$tile eq "NULL"} {
+    error "$name is not in $top_netlist"
+  }
+  if {[$tile is_leaf] || [[$tile cell] name] ne "attn_tile"} {
+    error "$name is not linked to the netlist of attn_tile"
+  }
+  set cells [llength [get_cells -quiet $name/*]]
+  if {$cells == 0 || ($tile_cells >= 0 && $cells != $tile_cells)} {
+    error "$name holds $cells cells"
+  }
+  set tile_cells $cells
+}
+set tiles [llength [get_cells -quiet -filter "ref_name == attn_tile" *]]
+if {$tiles != $lanes} {
+  error "$top_netlist holds $tiles attn_tile instances, not $lanes"
+}
+set top_cells [expr {[llength [get_cells *]] - $lanes}]
+set cells [expr {$top_cells + $lanes * $tile_cells}]
+puts "linked: $top_cells top cells and $lanes tiles of $tile_cells cells, $cells in all"
+lappend results "cells $cells"
+
+# PARASITICS
+# Every name in a SPEF must be found in the netlists, so that no net is left with a part of its parasitics.
+proc read_parasitics {file args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $file} message]
+  set output [sta::redirect_string_end]
+  set warnings [regexp -all -line {^Warning} $output]
+  if {$failed || $warnings} {
+    puts [join [lrange [split $output \n] 0 9] \n]
+    error "$file $args: $warnings warnings $message"
+  }
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  read_parasitics $tile_spef -path "g_lane\[$lane\].u_tile"
+}
+if {$without_top_spef} {
+  puts "WARNING development run: $top_spef is not read, so the top's nets have no parasitics"
+  lappend results "development no_top_spef"
+} else {
+  read_parasitics $top_spef
+}
+
+# ANNOTATION
+# Only a driver without loads may go without parasitics (the tree's dummy loads, for one). The nets that cross
+# a tile's edge are joined in the top's SPEF, so none is partly annotated.
+proc loads {name} {
+  set count 0
+  set pins [[sta::find_pin $name] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> \
+        unannotated drivers partial partial_drivers]} {
+  error "the parasitic annotation report can't be read"
+}
+set loaded 0
+foreach name [split [string trim $drivers] \n] {
+  if {[loads [string trim $name]] > 0} {
+    incr loaded
+    if {$loaded <= 10} {
+      puts "no parasitics: $name"
+    }
+  }
+}
+puts "annotation: $unannotated drivers without parasitics, $loaded of them with loads, $partial partly annotated"
+if {!$without_top_spef && ($loaded || $partial)} {
+  puts [join [lrange [split $partial_drivers \n] 0 9] \n]
+  error "$loaded loaded drivers have no parasitics and $partial are partly annotated"
+}
+
+# CONSTRAINTS
+# The clock tree is built, so the SDC propagates the clocks and counts port budgets from the mean arrival.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set output [sta::redirect_string_end]
+puts -nonewline $output
+if {$failed || [regexp -line {^(Warning|Error)} $output]} {
+  error "$sdc is not read cleanly: $message"
+}
+set_propagated_clock [all_clocks]
+
+# CONSTRAINED
+# In shift mode the functional inputs of many flops are held by scan_en, and some clock gates are stopped.
+# An endpoint that holds a constant, or whose every setup check is clocked from a constant, needs no constraint.
+# Every other unconstrained endpoint counts.
+proc constant {pin} {
+  return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+}
+
+proc held {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  if {[constant $pin]} {
+    return 1
+  }
+  set checks 0
+  set stopped 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "setup"} continue
+      incr checks
+      incr stopped [constant [$edge from_pin]]
+    }
+    $edges finish
+  }
+  return [expr {$checks > 0 && $stopped == $checks}]
+}
+
+sta::redirect_string_begin
+set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+set problems [sta::redirect_string_end]
+set unconstrained 0
+set excused 0
+set other {}
+foreach line [split $problems \n] {
+  if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    if {[held $name]} {
+      incr excused
+    } else {
+      incr unconstrained
+      if {$unconstrained <= 10} {
+        puts "unconstrained endpoint: $name"
+      }
+    }
+  } elseif {[string trim $line] ne ""} {
+    lappend other $line
+  }
+}
+puts "constrained: $unconstrained unconstrained endpoints, $excused more held by a constant"
+lappend results "unconstrained $unconstrained"
+if {[llength $other]} {
+  puts [join [lrange $other 0 19] \n]
+  error "check_setup reports more than unconstrained endpoints in $mode at $corner"
+}
+
+# SLACK BY PATH GROUP
+# Groups as sta forms them: by capturing clock, then path delays (the crossings), recovery and removal, and clock
+# gating checks. Recovery and gating count as setup, removal as hold. A group without paths reads none.
+proc path_group {end} {
+  if {[$end is_path_delay]} {
+    return path_delay
+  }
+  if {[$end is_gated_clock]} {
+    return gated_clock
+  }
+  if {[$end check_role] in {recovery removal}} {
+    return asynchronous
+  }
+  return [sta::get_name [$end target_clk]]
+}
+
+set groups {core_clk ring_clk path_delay asynchronous gated_clock}
+foreach {check side} {setup max hold min} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set group [path_group $end]
+    if {$group ni $groups} {
+      error "a $check path ends in the group $group, which the table does not hold"
+    }
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+      dict set worst $group $slack
+    }
+  }
+  foreach group $groups {
+    if {[dict exists $worst $group]} {
+      lappend results [list slack $group $check [format %.1f [dict get $worst $group]]]
+    } elseif {$group in {core_clk ring_clk}} {
+      error "no $check path is captured by $group in $mode at $corner"
+    } else {
+      lappend results [list slack $group $check none]
+    }
+  }
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+# CLOCK-PIN SLEW
+# The SDC sets no slew limit on clock paths, so the item does not apply. Once one is set, this session fails
+# until the slew at every clock-tree pin is measured here.
+set stream [open $sdc]
+set clock_path_limit [regexp -line {^\s*set_max_transition\s.*-clock_path} [read $stream]]
+close $stream
+if {$clock_path_limit} {
+  error "$sdc limits the slew on clock paths, which this script does not measure yet"
+}
+puts "clock-pin slew: $sdc sets no set_max_transition -clock_path, so the item does not apply"
+lappend results "clock_slew not_applicable"
+
+# RESULT
+set stream [open $result_file w]
+foreach line $results {
+  puts $stream $line
+}
+puts $stream complete
+close $stream
