@@ -518,5 +518,9 @@ The testbench reads the vectors in ``tests/cases/`` that ``model/gen_cases.py`` 
 set, with a description of the files beside them. It checks every drained row bit-exactly, the sticky
 errors, the port-level figure L, and prints ``FIGURE patch_head_cycles N`` from its sustained workload (256
 with sixteen lanes). Its runs are ``workload``, ``burst_table``, ``reset_core``, ``reset_ring``,
-``reset_both``, ``backpressure``, ``extremes``, ``duplicates``, ``reversed``, ``ring_config`` and
-``latency``. The design review table lists which run covers which hazard.
+``reset_both``, ``backpressure``, ``extremes``, ``duplicates``, ``reversed``, ``ring_config``, ``latency``
+and ``late_start``. The design review table lists which run covers which hazard.
+
+The tile is tested where it stands in the top, with the runs ``workload`` and ``extremes``. Besides its
+vectors, ``extremes`` runs heads of the bench's own, with scales that give every radix-4 digit code of the
+score x scale product, and heads of equal scores whose rows are exact rounding ties.

@@ -62,6 +62,15 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 0
      - 4,080.4 (sign-off)
+   * - tile-hold16
+     - attn_tile
+     - hand-off views, whole sign-off run (record fails until recorded)
+     - +55.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 4,193.3 (sign-off)
    * - top-place
      - ustka_attn
      - placement, ideal clock
