@@ -19,7 +19,7 @@ include scripts/checks.mk
 signoff: tile-signoff
 
 # CI
-# Model, bench at both levels and mutants over all modules at the top, the tile through global placement with its checks, early sign-off
+# Model, bench and coverage at both levels and mutants over all modules at the top, the tile through global placement with its checks, early sign-off
 # of both levels, and the top's floorplan on early tile views.
 .PHONY: ci-model ci-function ci-checks ci-top-floorplan
 ci: ci-model ci-function ci-tile ci-checks ci-top ci-top-floorplan
@@ -29,8 +29,8 @@ ci-model:
 	python3 model/check_bounds.py
 
 ci-function:
-	signoff run signoff/ustka_attn.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out build/signoff/ci/ustka_attn
-	signoff run signoff/attn_tile.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci/attn_tile
+	signoff run signoff/ustka_attn.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out build/signoff/ci/ustka_attn
+	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage -j $(FLOW_THREADS) --out build/signoff/ci/attn_tile
 
 ci-checks: check-tile-fanout check-reset-xcheck
 
