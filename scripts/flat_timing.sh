@@ -57,6 +57,7 @@ fail() {
 }
 development=0
 report=$out_dir/flat_timing.rpt
+: > "$out_dir/sessions.txt"
 printf '%-6s %-6s %-12s %10s %10s\n' mode corner group "setup ps" "hold ps" > "$report"
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
@@ -65,7 +66,6 @@ for mode in "${modes[@]}"; do
       fail "$mode $corner: the session left no status"
       continue
     fi
-    echo "$mode $corner: $seconds s, exit $status" >> "$out_dir/sessions.txt"
     if ((status == 124)); then
       fail "$mode $corner: timed out after $time_limit s"
     elif ((status)); then
@@ -76,12 +76,16 @@ for mode in "${modes[@]}"; do
       continue
     fi
     declare -A slack=()
+    cells=unknown
+    unconstrained=unknown
+    clock_slew=unknown
     while read -r kind first second third; do
       case "$kind" in
-        cells) echo "$mode $corner: $first cells" >> "$out_dir/sessions.txt" ;;
+        cells) cells=$first ;;
         development) development=1 ;;
         unconstrained)
           [[ $first =~ ^[0-9]+$ ]] || { fail "$mode $corner: unreadable count '$first'"; continue; }
+          unconstrained=$first
           ((first == 0)) || fail "$mode $corner: $first unconstrained endpoints" ;;
         slack)
           if [[ $third != none && ! $third =~ ^-?[0-9]+\.[0-9]$ ]]; then
@@ -92,11 +96,13 @@ for mode in "${modes[@]}"; do
           if [[ $third == -* ]]; then
             fail "$mode $corner: $first $second slack $third ps"
           fi ;;
-        clock_slew) echo "$mode $corner: clock-pin slew ${first/_/ }" >> "$out_dir/sessions.txt" ;;
+        clock_slew) clock_slew=${first/_/ } ;;
         complete) ;;
         *) fail "$mode $corner: unreadable line '$kind $first $second $third'" ;;
       esac
     done < "$session.result"
+    echo "$mode $corner: $seconds s, $cells cells, $unconstrained unconstrained endpoints, clock-pin slew $clock_slew" \
+      >> "$out_dir/sessions.txt"
     for group in core_clk ring_clk path_delay asynchronous gated_clock; do
       if [[ -z ${slack[$group.setup]:-} || -z ${slack[$group.hold]:-} ]]; then
         fail "$mode $corner: no slack for $group"
