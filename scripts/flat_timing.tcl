@@ -107,22 +107,39 @@ proc loads {name} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> \
-        unannotated drivers partial partial_drivers]} {
-  error "the parasitic annotation report can't be read"
-}
-set loaded 0
-foreach name [split [string trim $drivers] \n] {
-  if {[loads [string trim $name]] > 0} {
-    incr loaded
-    if {$loaded <= 10} {
-      puts "no parasitics: $name"
+set counts {}
+set drivers {}
+set partial_drivers {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set counts $kind $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    if {[dict exists $counts {partially unannotated}]} {
+      lappend partial_drivers $name
+    } else {
+      lappend drivers $name
     }
   }
 }
-puts "annotation: $unannotated drivers without parasitics, $loaded of them with loads, $partial partly annotated"
+if {[dict size $counts] != 2 || [llength $drivers] != [dict get $counts unannotated]
+    || [llength $partial_drivers] != [dict get $counts {partially unannotated}]} {
+  error "the parasitic annotation report can't be read"
+}
+set loaded 0
+if {!$without_top_spef} {
+  foreach name $drivers {
+    if {[loads $name] > 0} {
+      incr loaded
+      if {$loaded <= 10} {
+        puts "no parasitics: $name"
+      }
+    }
+  }
+}
+set partial [llength $partial_drivers]
+puts "annotation: [llength $drivers] drivers without parasitics, $loaded of them with loads, $partial partly annotated"
 if {!$without_top_spef && ($loaded || $partial)} {
-  puts [join [lrange [split $partial_drivers \n] 0 9] \n]
+  puts [join [lrange $partial_drivers 0 9] \n]
   error "$loaded loaded drivers have no parasitics and $partial are partly annotated"
 }
 
