@@ -16,7 +16,10 @@ include flow/ustka_attn/block.mk
 endif
 include scripts/checks.mk
 
+# Both levels from RTL to GDS and their whole sign-off runs, then the project's own checks on the final databases.
 signoff: tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks-signoff
 
 # CI
 # Model, bench and coverage at both levels and mutants over all modules at the top, the tile through global placement with its checks, early sign-off

@@ -194,7 +194,7 @@ proc next_stop {net} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         return [list port [$bterm getName]]
       }
     }

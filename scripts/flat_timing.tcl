@@ -155,6 +155,21 @@ if {$failed || [regexp -line {^(Warning|Error)} $output]} {
 }
 set_propagated_clock [all_clocks]
 
+# SHIFT CLOCK GATES
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave every gated flop
+# untimed in shift mode. The held value moves from the scan_en port to the scan flops' own SE pins, and the
+# gates' SE pins are left free, as they are in the circuit's shift timing.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] != [llength $scan_flops]} {
+    error "[llength $scan_flops] scan flops, but [llength $scan_enables] SE pins"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "shift: scan_en held at 1 on [llength $scan_enables] scan flops, clock gates left free"
+}
+
 # CONSTRAINED
 # In shift mode the functional inputs of many flops are held by scan_en, and some clock gates are stopped.
 # An endpoint that holds a constant, or whose every setup check is clocked from a constant, needs no constraint.

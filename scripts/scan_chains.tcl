@@ -36,7 +36,7 @@ proc next_stop {net} {
     lassign [lindex $queue 0] net inverters
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         return [list port [$bterm getName] $inverters]
       }
     }

@@ -9,16 +9,27 @@ TOP_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/ustka_attn/setup.tcl
 TOP_SDC := constraints/ustka_attn.func.sdc constraints/ustka_attn.shift.sdc
 TOP_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=6 flow/lib/run
 TOP_OPENROAD := openroad -no_init -threads 6 -exit
+TOP_ROUTE_OPENROAD := openroad -no_init -threads 8 -exit
+TOP_STREAM_MACROS := $(TOP_TILE_VIEWS)/attn_tile.gds
 
 # STAMPS
 $(TOP)/synth.md5: FORCE
 	@flow/lib/stamp $@ $(TOP_RTL) $(TILE_RTL) flow/ustka_attn/synth.tcl -- $(TOP_RTL) $(TILE_RTL)
+# The floorplan reads the tile's outline and pins, and placement onward its timing too.
 $(TOP)/floorplan.md5: $(TOP)/1_synth.v FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/floorplan.tcl $(TOP_LIB) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< flow/ustka_attn/floorplan.tcl $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.lef
 $(TOP)/pdn.md5: $(TOP)/2_floorplan.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/pdn.tcl $(TOP_LIB)
 $(TOP)/place.md5: $(TOP)/3_pdn.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/place.tcl flow/ustka_attn/scan.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/cts.md5: $(TOP)/4_place.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/cts.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/final.md5: $(TOP)/7_route.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds
 
 # STAGES
 $(TOP)/1_synth.v: $(TOP)/synth.md5
@@ -30,13 +41,33 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.md5
 	@$(TOP_RUN) $(TOP)/logs/3_pdn.log $(TOP_OPENROAD) flow/ustka_attn/pdn.tcl
 $(TOP)/4_place.odb: $(TOP)/place.md5
 	@$(TOP_RUN) $(TOP)/logs/4_place.log $(TOP_OPENROAD) flow/ustka_attn/place.tcl
+$(TOP)/5_cts.odb: $(TOP)/cts.md5
+	@$(TOP_RUN) $(TOP)/logs/5_cts.log $(TOP_OPENROAD) flow/ustka_attn/cts.tcl
+$(TOP)/6_groute.odb: $(TOP)/groute.md5
+	@$(TOP_RUN) $(TOP)/logs/6_groute.log $(TOP_OPENROAD) flow/ustka_attn/groute.tcl
+$(TOP)/7_route.odb: $(TOP)/droute.md5
+	@$(TOP_RUN) $(TOP)/logs/7_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/route.tcl
+$(TOP)/8_final.odb: $(TOP)/final.md5
+	@$(TOP_RUN) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/ustka_attn/final.tcl
+	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \
+	  $(TOP)/8_final.def $(TOP)/8_final.gds ustka_attn
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-place top-early top-early-synth top-check ci-top
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top top-early top-early-synth \
+        top-check top-power-sources top-signoff ci-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb
+top: top-final
+
+# The top's levels check reads the tile's own whole run, so the tile is signed off first.
+top-signoff: top
+	signoff run signoff/ustka_attn.toml
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/ustka_attn.toml --early $< -D tile_views=$(TOP_TILE_VIEWS)
@@ -44,6 +75,10 @@ top-early: $(TOP)/4_place.odb
 # The synthesized top needs no tile views, so CI can hold its constraints to the limits before the tile is routed.
 top-early-synth: $(TOP)/1_synth.v
 	signoff run signoff/ustka_attn.toml --early $< -D tile_views=$(TOP_TILE_VIEWS)
+
+# The supply bumps in signoff/ustka_attn.toml follow the M9 straps, so they are written again when the grid moves.
+top-power-sources: $(TOP)/3_pdn.odb
+	BLOCK_DIR=$(TOP) openroad -no_init -exit scripts/power_sources.tcl
 
 top-check: $(TOP)/4_place.odb
 	@$(TOP_RUN) $(TOP)/logs/check_floorplan.log $(TOP_OPENROAD) scripts/check_floorplan.tcl
