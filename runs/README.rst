@@ -64,7 +64,7 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 4,080.4 (sign-off)
    * - tile-hold16
      - attn_tile
-     - hand-off views, whole sign-off run (record fails until recorded)
+     - hand-off views, whole sign-off run, SIGNOFF PASS
      - +55.8 (sign-off)
      - 0
      - +10.3 (sign-off)

@@ -1,14 +1,14 @@
 name,figure,value
 attn_tile,bench_patch_head_cycles,256
-attn_tile,cell_area_um2,4080.43
+attn_tile,cell_area_um2,4193.28
 attn_tile,core_area_um2,6539.3
 attn_tile,die_area_um2,6897.62
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.00446
+attn_tile,hold_slack_ns,0.010304
 attn_tile,period_ns,0.941
-attn_tile,power_mw,16.7652
-attn_tile,setup_slack_ns,0.056845
+attn_tile,power_mw,17.0453
+attn_tile,setup_slack_ns,0.055839
 attn_tile,synth_cells,27812
 attn_tile,timed_endpoints,14126
-attn_tile,wire_length_um,107961
+attn_tile,wire_length_um,113310

@@ -9,9 +9,10 @@ on, with the same netlist (27,812 cells at synthesis). The whole sign-off run on
     wire_length_um=1.1331e+05 power_mw=17.045 period_ns=0.941 setup_slack_ns=0.055839 hold_slack_ns=0.010304
     ir_drop_pct 0.54, clock_latency_ns 0.180, drc_violations 0, router_violations 0, placed_cells 31,276
 
-Every check passed except record, whose figures differ from those of tile-main (cell area 4,193.3 against
-4,080.4 um2, wire length 113,310 against 107,961 um), and mutants, whose only failure was the stale pending
-row. The wider margin cost 1,548 cells (29,728 placed in tile-main, 31,276 here), nearly all of them hold
+That run failed only record, whose figures differ from those of tile-main (cell area 4,193.3 against 4,080.4
+um2, wire length 113,310 against 107,961 um), and mutants, whose only failure was the stale pending row. With
+the row gone, the whole run with ``--record`` ended in SIGNOFF PASS (26 checks passed, the figures above
+written to ``signoff.csv``). The wider margin cost 1,548 cells (29,728 placed in tile-main, 31,276 here), nearly all of them hold
 buffers, and 2.8% of cell area. Setup lost 1 ps.
 
 The slack by stage is in ``tile-slack.rst``. Detailed-route slack comes from the flow's own extraction, now
