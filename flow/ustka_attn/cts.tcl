@@ -1,4 +1,106 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 
-error "$design: the cts stage of the top is not written yet"
+open_stage $block_dir/4_place.odb {ss ff}
+read_macro_libraries {ss ff}
+read_constraints $func_sdc
+free_scan_enable $scan_enable
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on the tiles' macro tree, which is balanced to the tiles' internal insertion
+# and would clock the SRAMs well ahead of the registers that they face. Their clock pins leave the net for the
+# build and join a leaf of the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  dict set sram_clocks $inst [[$iterm getNet] getName]
+  $iterm disconnect
+}
+if {[dict size $sram_clocks] != 10} {
+  error "found [dict size $sram_clocks] SRAM clock pins, not 10"
+}
+
+# CLOCK TREE
+# The tiles' Liberty views give their internal insertion as clock tree paths, which the builder counts.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.
+proc register_leaves {clock} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} continue
+    if {![string match *$clock* [$net getName]]} continue
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      lappend leaves $driver
+    }
+  }
+  return $leaves
+}
+
+foreach {inst clock} $sram_clocks {
+  set leaves [register_leaves $clock]
+  if {![llength $leaves]} {
+    error "no register leaf of $clock for [$inst getName]"
+  }
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [[$best getInst] getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# The port budgets count from the mean clock arrival at the registers, which exists only now, and is read with
+# the tree's wires estimated.
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $func_sdc
+free_scan_enable $scan_enable
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints
+check_supplies
+check_macros
+check_vt_share $slvt_limit
+
+report_clock_properties
+report_clock_skew
+report_clock_latency -include_internal_latency
+report_stage 5_cts
+save_stage $block_dir/5_cts.odb

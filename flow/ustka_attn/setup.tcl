@@ -55,11 +55,20 @@ set ring_chain 8
 # PLACEMENT
 set place_density 0.45
 
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+# With a quarter of every layer held back, global routing overflowed only in the logic band over the K and V
+# pairs, where the broadcast fans out to the lanes.
+set layer_adjustment 0.15
 
 # REPAIR
+# The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads the tile boundary a few ps
+# worse than the tile's views, so the top repairs hold with a margin.
+set hold_margin 10
 set slvt_limit 35
 
 # TARGETS
