@@ -133,14 +133,16 @@ and the testbench run, model test or implementation run that covers it. The test
      - moderate
      - The sum is split into four partial sums of four and a final sum (stages 7 and 8) in the 23-cycle
        pipeline. No further split was needed.
-     - Run tile-main: +56.8 ps at sign-off at SS, after repair from -40.6 ps at placement. The score stage is not among
+     - Runs tile-main and tile-hold16: +55.8 ps at sign-off at SS, after repair from -40.6 ps at placement. The score stage is not among
        the worst paths, which are p x v and score x scale.
    * - R21
      - About 1,200 SRAM inputs need 50 ps of hold at every corner, perhaps 6,000 buffers beyond the top's
        estimate.
      - moderate
-     - Room in the pair channels, counted against the top's cell ceiling.
-     - Fast-corner hold after the top's clock tree. Not run yet: the top is placed only (run top-place).
+     - Room in the pair channels, counted against the top's cell ceiling. The SRAM clock pins are joined to
+       leaves of the register tree after it is built, so that the SRAMs are clocked with their drivers.
+     - Run top-cts: each SRAM on a register leaf 5.9 to 52.8 um away, 3,740 hold buffers at the clock tree
+       and hold +6.6 ps at FF on placement wires. Hold on the routed top is not measured yet.
    * - S1
      - The head scale has no source, and the ring can't tie a scale to its head.
      - serious

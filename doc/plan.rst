@@ -439,6 +439,13 @@ Clock gates are ICG cells behind ``attn_clock_gate``, with the test enable drive
 the rarely loaded registers: the shadow query and scale, the hold registers, the descriptor and
 configuration registers, and the table staging register.
 
+The clock trees are built with BUFx12 buffers in LVT, timed at the slow corner with clock wires estimated on
+M5. The tile's tree is its own. The top's tree counts the tiles' internal insertion, which their Liberty views
+give as clock-tree paths (154 to 184 ps at SS), so that a tile's registers and the top's registers receive
+the clock together. The SRAMs have no internal insertion. Their clock pins are taken off the net while the
+tree is built and then joined to the nearest leaf of the register tree, so that an SRAM is clocked with the
+registers that drive it (R21).
+
 Floorplan
 ---------
 

@@ -80,3 +80,12 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 29,313 (estimate)
      - not routed
      - 127,047 with tiles and SRAMs
+   * - top-cts
+     - ustka_attn
+     - clock tree, global route
+     - -37.5 (clock tree)
+     - -37.5
+     - +6.6 (clock tree)
+     - 0
+     - not routed yet
+     - 128,090 with tiles and SRAMs

@@ -87,7 +87,10 @@ read_constraints $func_sdc
 free_scan_enable $scan_enable
 
 # REPAIR
+# The top repairs on placement wires only. With global-route wires, repair_design took 45 minutes and hold repair
+# had not ended after 40, so what global routing and extraction leave is mended by the ECO on the routed top.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
 detailed_placement
 check_placement -verbose

@@ -5,30 +5,20 @@ open_stage $block_dir/5_cts.odb {ss ff}
 read_macro_libraries {ss ff}
 set_flow_rc
 set_flow_dont_use
-estimate_parasitics -placement
-
-# The port budgets count from the register whose clock arrival is nearest the mean, which the SDC picks when it
-# is read. Read before the wires were estimated, it picked another register, and hold repair then chased 1,358
-# endpoints from -267 ps. The SDC is read once the wires are estimated, and again after global routing.
-set ::clock_tree_built 1
-read_constraints $func_sdc
-free_scan_enable $scan_enable
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
 
-# REPAIR
+# TIMING
+# The port budgets count from the register whose clock arrival is nearest the mean, which the SDC picks when it
+# is read. Read before the wires were estimated, it picked another register, and hold repair then chased 1,358
+# endpoints from -267 ps, so the SDC is read after the estimate.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable $scan_enable
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $block_dir/reports/6_congestion_repair.rpt
-estimate_parasitics -global_routing
 
 # CHECKS
 check_placement -verbose

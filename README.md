@@ -8,32 +8,35 @@ the sequencer, the K/V broadcast, the normalizer, the control ring and ten SRAM 
 
 ![attn_tile, routed](runs/attn_tile.png)
 
-The routed tile (96.8 x 71.3 um, run tile-main). Signal pins are on M5 along the south edge, which faces
+The routed tile (96.8 x 71.3 um, run tile-hold16). Signal pins are on M5 along the south edge, which faces
 the SRAM spine in the top.
 
-**Status: not signed off.** The tile is routed, and its whole sign-off run passes 25 checks and fails
-mutants (25 of 30 caught, bar 85%). The top is placed on its floorplan with the tile's views, and is not yet routed: its global-route
-estimate shows overflow over the inner tile rows, whose cause is open. The
-open items are in `signoff/pending`.
+**Status: the tile is signed off, the top is not.** The tile's whole sign-off run ends in SIGNOFF PASS
+(run tile-hold16). The top has its clock tree and is being taken through routing: the own flow scripts
+reach GDS, but no routed top has been judged yet, so every layout and timing check of the top stands in
+`signoff/pending`.
+
+**RTL freeze.** The RTL is frozen from the tile-hold16 build on. From here an RTL change needs a reason
+from a report, a review row or a failing test, named in its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +56.8 ps (SS, extracted), hold +4.5 ps (FF) | tile-main, sign-off |
-| | | top setup +50.4 ps, hold +25.1 ps after placement (ideal clock) | top-place |
+| Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS, extracted), hold +10.3 ps (FF), sign-off | tile-hold16 |
+| | | top after its clock tree: setup -37.5 ps on one scan input (`scan_in[1]` into tile 2), hold +6.6 ps, placement wires | top-cts |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 16 x 29,728 (routed tile) + 28,080 (top after placement) = 503,728, 8% over | tile-main, top-place |
-| Tile utilization | 58% | 58.7% at the floorplan, 59.7% placed | tile-main, floorplan check |
-| Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | top-place, floorplan check |
-| Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | top-place, floorplan check |
-| SLVT share | at most 35% of cells | 0.44% in the tile after global route; top 1 cell | tile-main, top-place |
-| Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | tile-main, `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top not measured | tile-main |
+| Cells | about 467,000 placed | 16 x 31,276 (routed tile) + 33,505 (top after its clock tree) = 533,921, 14% over | tile-hold16, top-cts |
+| Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
+| Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
+| Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | floorplan check |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.8% after its clock tree | `make check-vt-mix`, top-cts |
+| Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top not measured | tile-hold16 |
 | Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; early sign-off passes on the synthesized and placed top | CI, top-place |
-| Power | | tile 16.8 mW on the workload (sign-off) | tile-main |
+| Power | | tile 17.0 mW on the workload (sign-off) | tile-hold16 |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
@@ -63,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and the bound check, `signoff run --only lock,design,bench` at both levels with mutants over all modules at the top,
+It runs the model tests and the bound check, `signoff run --only lock,design,bench,coverage` at both levels with mutants over all modules at the top,
 the tile's flow through global placement with its floorplan, scan and fanout checks and early sign-off, the
 four-state reset check, early sign-off of the synthesized top, and the top's floorplan check on early tile
 views. The top's scan chains are judged only on a placed top, outside CI.
@@ -73,8 +76,12 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make tile` | the tile from RTL to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make top-place` | the top through placement, reading the tile's views |
-| `make signoff` | sign-off of the tile (the top's sign-off follows once it is routed) |
+| `make tile-slack` | the tile's slack by stage, written to `runs/tile-slack.rst` |
+| `make top` | the top from RTL to GDS, reading the tile's views, with its netlist and SPEF for flat timing |
+| `make top-power-sources` | the supply bumps in `signoff/ustka_attn.toml`, from the top's grid |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, then `make checks-signoff` |
+| `make checks-signoff` | every own check on both levels' final databases; starts no flow stage |
+| `make check-flat-timing` | flat timing of both levels in sta, func and shift at ss, tt and ff; table in `build/checks/flat_timing/flat_timing.rpt` |
 | `make checks` | the project's own checks that apply to what is built |
 
 A stage is redone when the content of its inputs changes. Every stage saves its database under
