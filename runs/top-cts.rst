@@ -7,8 +7,8 @@ die (433.296 x 432.000 um) and the placement script are those of run top-place.
 Global-route overflow
 ---------------------
 
-The 29,313 of overflow reported in top-place came from an estimate with a quarter of every layer held back,
-on an earlier placement. On the top-place database, global routing with no adjustment ended with no
+The 29,313 of overflow reported in top-place was not reproduced, and the settings of that estimate were not
+recorded. On the top-place database, global routing with no adjustment ended with no
 overflow at 15 to 20% usage on M2 to M6 and 2% on M7 (3 minutes). With 0.25 on every layer it left 352
 after ten extra iterations, and the congestion report put nearly all of it in the logic band north of the
 K and V pairs, at x from 200 to 235 um, where the broadcast fans out to the lanes. The flow now holds back
