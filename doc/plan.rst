@@ -282,7 +282,9 @@ Result path
 
 At a pass end each tile moves its sixteen accumulators and its sum into a hold register and starts the
 next pass at once. The top reads lane k in cycles 4k to 4k + 3 after the pass end, four accumulators and the
-sum per beat. Four pipelined dividers each give one quotient per cycle, so the 256 quotients of a pass take
+sum per beat. The lane is selected by an AND gate on each lane's result pins and an OR across the lanes,
+with one decoded select register for each lane and result word (80 in all), loaded a cycle ahead from the
+step tag. Four pipelined dividers each give one quotient per cycle, so the 256 quotients of a pass take
 exactly the 64 cycles of the next pass. Each pass carries every lane's point index, buffer and valid flag to
 the output write (R1), because the index capture is overwritten by the next patch before the last rows are
 written.

@@ -154,15 +154,46 @@ module attn_normalizer
   end
 
   // LANE SELECT
-  logic [LANE_W-1:0]           select_lane;
+  // The lane is decoded a cycle ahead into one select flop per lane and result word, so that each lane's
+  // results pass a local AND gate and the lanes meet in an OR. A shared 4-bit select fanned out across the die
+  // missed timing by 338 ps after global routing.
+  logic [LANE_W-1:0]           next_lane;
+  logic [LANES-1:0][4:0]       select_q;
+  logic [LANES-1:0][3:0][ACC_W-1:0] masked_acc;
+  logic [LANES-1:0][SUM_W-1:0] masked_sum;
+  logic [3:0][ACC_W-1:0]       sel_acc_next;
+  logic [SUM_W-1:0]            sel_sum_next;
   logic [3:0][ACC_W-1:0]       sel_acc_q;
   logic [SUM_W-1:0]            sel_sum_q;
 
-  assign select_lane = tag_step_q[RESULT_LAG][STEP_W-1:2];
+  assign next_lane = tag_step_q[RESULT_LAG-1][STEP_W-1:2];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_select
+    for (genvar w = 0; w < 5; w++) begin : g_word
+      (* keep *)
+      always_ff @(posedge clk) begin
+        select_q[l][w] <= next_lane == LANE_W'(l);
+      end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_mask
+      assign masked_acc[l][w] = res_acc[l][w*ACC_W +: ACC_W] & {ACC_W{select_q[l][w]}};
+    end
+    assign masked_sum[l] = res_sum[l] & {SUM_W{select_q[l][4]}};
+  end
+
+  always_comb begin
+    sel_acc_next = '0;
+    sel_sum_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      sel_acc_next = sel_acc_next | masked_acc[l];
+      sel_sum_next = sel_sum_next | masked_sum[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    sel_acc_q <= res_acc[select_lane];
-    sel_sum_q <= res_sum[select_lane];
+    sel_acc_q <= sel_acc_next;
+    sel_sum_q <= sel_sum_next;
   end
 
   // DIVISION

@@ -16,7 +16,9 @@ the SRAM spine in the top.
 reach GDS, but no routed top has been judged yet, so every layout and timing check of the top stands in
 `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen from the tile-hold16 build on. From here an RTL change needs a reason
+**RTL freeze.** The RTL is frozen from the normalizer's decoded lane select on (the last change, called for
+by the top's global-route timing in run top-cts: -338 ps on the 16-to-1 select; after the change a trial top
+build read -1.5 ps setup and +7.5 ps hold after its clock tree). From here an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit.
 
 ## Targets
