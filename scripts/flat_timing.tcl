@@ -8,6 +8,11 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set tile_spef $::env(FLAT_TILE_SPEF)
 set sdc $::env(FLAT_SDC_DIR)/ustka_attn.$mode.sdc
+# A mode's exceptions for the scan inputs, where it has them, are read after its SDC, as in sign-off.
+set sdc_files [list $sdc]
+if {[file exists $::env(FLAT_SDC_DIR)/ustka_attn.$mode.scan.sdc]} {
+  lappend sdc_files $::env(FLAT_SDC_DIR)/ustka_attn.$mode.scan.sdc
+}
 set lanes 16
 file delete -force $result_file
 set results {}
@@ -19,7 +24,7 @@ set without_top_spef [expr {[info exists ::env(FLAT_DEVELOPMENT_NO_TOP_SPEF)] &&
 # INPUTS
 set libraries [corner_libraries $corner {L SL}]
 lappend libraries $::flow_lib_dir/fakeram_256x128.lib $::flow_lib_dir/fakeram7_256x32.lib
-set inputs [list $top_netlist $tile_netlist $tile_spef $sdc {*}$libraries]
+set inputs [list $top_netlist $tile_netlist $tile_spef {*}$sdc_files {*}$libraries]
 if {!$without_top_spef} {
   lappend inputs $top_spef
 }
@@ -146,12 +151,14 @@ if {!$without_top_spef && ($loaded || $partial)} {
 # CONSTRAINTS
 # The clock tree is built, so the SDC propagates the clocks and counts port budgets from the mean arrival.
 set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed [catch {read_sdc $sdc} message]
-set output [sta::redirect_string_end]
-puts -nonewline $output
-if {$failed || [regexp -line {^(Warning|Error)} $output]} {
-  error "$sdc is not read cleanly: $message"
+foreach file $sdc_files {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if {$failed || [regexp -line {^(Warning|Error)} $output]} {
+    error "$file is not read cleanly: $message"
+  }
 }
 set_propagated_clock [all_clocks]
 

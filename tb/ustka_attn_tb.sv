@@ -124,6 +124,20 @@ module ustka_attn_tb;
       finish_run();
     end
 
+  // SCAN INPUTS IN THE FUNCTIONAL MODE
+  // While scan_en is low, the scan inputs toggle from a free-running LFSR of their own, which draws nothing from the
+  // run's random numbers. No register may take them in this mode, which the functional SDC relies on when it
+  // drops their setup check into the tiles: a netlist in which one did would fail the comparison of the outputs.
+  logic [15:0] scan_lfsr = 16'hace1;
+  always @(negedge core_clk)
+    if (!scan_en) begin
+      scan_lfsr <= {scan_lfsr[14:0], scan_lfsr[15] ^ scan_lfsr[13] ^ scan_lfsr[12] ^ scan_lfsr[10]};
+      scan_in[7:0] <= scan_lfsr[7:0];
+    end
+  always @(negedge ring_clk)
+    if (!scan_en)
+      scan_in[8] <= scan_lfsr[15];
+
   // RANDOM NUMBERS
   // A xorshift generator of our own, so that a seed gives the same run in every simulator.
   function automatic int unsigned next_random();
