@@ -9,7 +9,9 @@ TOP_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/ustka_attn/setup.tcl
 TOP_SDC := constraints/ustka_attn.func.sdc constraints/ustka_attn.shift.sdc
 TOP_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=6 flow/lib/run
 TOP_OPENROAD := openroad -no_init -threads 6 -exit
-TOP_ROUTE_OPENROAD := openroad -no_init -threads 8 -exit
+# Detailed routing takes most of the top's build time, so it has twelve threads; every other stage has six.
+TOP_ROUTE_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=12 flow/lib/run
+TOP_ROUTE_OPENROAD := openroad -no_init -threads 12 -exit
 TOP_STREAM_MACROS := $(TOP_TILE_VIEWS)/attn_tile.gds
 
 # STAMPS
@@ -28,7 +30,9 @@ $(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
-$(TOP)/final.md5: $(TOP)/7_route.odb FORCE
+$(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/final.md5: $(TOP)/7_eco.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds
 
 # STAGES
@@ -46,14 +50,16 @@ $(TOP)/5_cts.odb: $(TOP)/cts.md5
 $(TOP)/6_groute.odb: $(TOP)/groute.md5
 	@$(TOP_RUN) $(TOP)/logs/6_groute.log $(TOP_OPENROAD) flow/ustka_attn/groute.tcl
 $(TOP)/7_route.odb: $(TOP)/droute.md5
-	@$(TOP_RUN) $(TOP)/logs/7_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/route.tcl
+	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/route.tcl
+$(TOP)/7_eco.odb: $(TOP)/eco.md5
+	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_eco.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/eco.tcl
 $(TOP)/8_final.odb: $(TOP)/final.md5
 	@$(TOP_RUN) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/ustka_attn/final.tcl
 	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \
 	  $(TOP)/8_final.def $(TOP)/8_final.gds ustka_attn
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top top-early top-early-synth \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top top-early top-early-synth \
         top-check top-power-sources top-signoff ci-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -62,6 +68,7 @@ top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_groute.odb
 top-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/7_eco.odb
 top-final: $(TOP)/8_final.odb
 top: top-final
 

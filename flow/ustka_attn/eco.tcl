@@ -1,4 +1,105 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 
-error "$design: the eco stage of the top is not written yet"
+# ECO on the routed top: timing is read on extracted wires, setup and hold misses are repaired, and only the nets
+# whose pins changed or moved are routed again. The round also clears what detailed routing left.
+open_stage $block_dir/7_route.odb {ss ff}
+read_macro_libraries {ss ff}
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+file mkdir $block_dir/reports
+
+# The technology LEF gives the cuts no resistance, so extraction would leave every via out. They get the
+# platform's figures from its setRC.tcl, and V9 that of V8. The extracted wires are read into each corner.
+proc extract_wires {spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# From the ECO onward, the functional mode's exceptions for the scan inputs are read as well.
+proc read_timing {} {
+  set ::clock_tree_built 1
+  read_constraints $::func_sdc
+  read_constraints [file rootname $::func_sdc].scan.sdc
+  free_scan_enable $::scan_enable
+}
+
+extract_wires $block_dir/7_eco_before.spef
+read_timing
+report_stage 7_eco_before
+
+# CONNECTIVITY
+# Each signal net's pins with their cells' masters and places, so that the nets that the repair touches can be
+# found and their wires taken up.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set before [net_signatures]
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+detailed_placement
+check_placement -verbose
+set after [net_signatures]
+set touched 0
+foreach name [dict keys $after] {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets changed or moved"
+global_route -end_incremental -congestion_report_file $block_dir/reports/7_eco_congestion.rpt
+
+# FILL AND ROUTE
+# As in the route stage, decaps go in before the wires, and each Vt has its own fill.
+set fill {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![string is integer -strict [set violations [detailed_route_num_drvs]]] || $violations > 0} {
+  error "the ECO's detailed route left $violations violations"
+}
+
+# CHECKS
+check_supplies
+check_macros
+check_vt_share $slvt_limit
+save_stage $block_dir/7_eco.odb
+
+# Timing after the round, on the new wires.
+extract_wires $block_dir/7_eco.spef
+read_timing
+check_constraints
+report_stage 7_eco
