@@ -436,6 +436,13 @@ tied to 0. Chains follow clock domains and are balanced in length.
 - A tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``).
 - The top has nine. Chains 0 to 7 are on ``core_clk``, and each runs through four tile chains and an eighth
   of the top's core flops. Chain 8 holds the ring flops on ``ring_clk``.
+- Chain c enters tile 2c straight from ``scan_in[c]``. In ``func`` the setup check of those paths is false:
+  ``scan_en`` is held at 0, so no scan flop takes its scan input, while the tile's Liberty view checks its
+  scan pins whatever ``scan_en`` holds. ``ustka_attn.func.scan.sdc`` drops that setup check and keeps the
+  hold check, and the paths are timed in ``shift``. The bench toggles every scan input from an LFSR of its
+  own while ``scan_en`` is 0, so a netlist in which a scan input reached a register fails the comparison of
+  the outputs. A top register at the head of each chain would remove the exception, but it would change the
+  tile input that the equivalence check compares, and was not built.
 
 Clock gates are ICG cells behind ``attn_clock_gate``, with the test enable driven by ``scan_en``. They gate
 the rarely loaded registers: the shadow query and scale, the hold registers, the descriptor and

@@ -27,8 +27,13 @@ if {[dict size $sram_clocks] != 10} {
 
 # CLOCK TREE
 # The tiles' Liberty views give their internal insertion as clock tree paths, which the builder counts.
+# Left to itself, the builder clustered the macro tree's sinks (the tiles and the clock gates) four to a leaf over
+# up to 194 um, and one leaf drove four tiles through 71 fF: tile 6's clock pin then arrived 83 ps after the top's
+# registers at FF on global-route wires, with 200 to 800 ps of slew (run top-route). At most two sinks within
+# 40 um share a leaf.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 40
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.

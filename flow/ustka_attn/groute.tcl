@@ -6,6 +6,21 @@ read_macro_libraries {ss ff}
 set_flow_rc
 set_flow_dont_use
 
+# CLOCKS
+# Global routing takes as clock nets, for the clock layers and the tree's non-default rule, only the nets of
+# clocks that the timer knows. Without them it found no clock net and routed the tree as signals: a tile's
+# clock pin then read 800 ps of slew at FF (run top-route). The SDC is read in full only after the wires are
+# estimated (below), so its clocks are defined here first, from its own create_clock lines.
+set stream [open $func_sdc]
+set clocks [lsearch -all -inline -regexp [split [read $stream] \n] {^\s*create_clock\s}]
+close $stream
+if {![llength $clocks]} {
+  error "$func_sdc defines no clock"
+}
+foreach line $clocks {
+  eval $line
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

@@ -61,9 +61,10 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-# With a quarter of every layer held back, global routing overflowed only in the logic band over the K and V
-# pairs, where the broadcast fans out to the lanes.
-set layer_adjustment 0.15
+# Global routing holds back a tenth of every layer. At 0.15 the top with the decoded normalizer select had not
+# cleared its overflow after 30 extra iterations (45 minutes, run top-route), while 0.10 cleared it in 16 extra
+# iterations (16 minutes).
+set layer_adjustment 0.10
 
 # REPAIR
 # The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads the tile boundary a few ps

@@ -1,0 +1,46 @@
+top-route: the top rebuilt with the decoded normalizer select, global routing and the clock nets
+==============================================================================================
+
+This build takes the top from synthesis again, with the normalizer's decoded lane select (20,140 cells
+after synthesis) and the tile-hold16 views. Floorplan, power grid and placement scripts are those of run
+top-cts. Three faults were found on the way to detailed routing, and each was fixed before the next run.
+
+Global-route overflow at 0.15
+-----------------------------
+
+With 0.15 of every layer held back, global routing had not cleared its overflow after 30 extra iterations
+(45 minutes), disabled the non-default rule of ``clknet_0_core_clk`` and started 30 more, and the run was
+stopped. On the same clock-tree database, 0.10 cleared it after 16 extra iterations (15.7 minutes), at 20 to
+29% usage on M2 to M6 and 6% on M7. The flow now holds back 0.10. Placement is repeatable at six threads:
+the clock-tree database rebuilt from the floorplan was identical, byte for byte, to the first one.
+
+Clock nets routed as signals
+----------------------------
+
+The global-route log read ``Found 0 clock nets``: the router takes clock nets from the clocks that the timer
+knows, and the stage read the SDC only after routing (so that the port budgets count from the mean arrival
+on estimated wires). The clock tree was therefore routed as signal nets, on any layer and without its
+non-default rule. On those wires, at FF, the worst hold was -265.9 ps, into ``g_lane[6].u_tile``, whose clock
+pin had 800 ps of slew and arrived at 593 ps against 357 ps at the launching register. The stage now defines
+the SDC's clocks before it routes. The router then found 920 clock nets, and the worst hold at FF became
+-112.2 ps.
+
+The macro tree's clusters
+-------------------------
+
+The worst hold was still into tile 6, whose clock pin arrived 83 ps after the top's registers at FF. The
+tree builder had clustered the macro tree's 23 sinks (16 tiles and 7 clock gates) four to a leaf over up to
+193.5 um, and ``clkbuf_leaf_3_core_clk`` drove four tiles through 71 fF of load. The clock-tree stage now
+allows at most two sinks within 40 um to a leaf, which gave 21 leaves. After the tree, on placement wires:
+setup -35.7 ps at SS (the scan input into tile 2 only), hold met at the 10 ps margin, with 3,640 hold
+buffers.
+
+Setup on global-route wires
+---------------------------
+
+On global-route wires the worst setup was -492.4 ps at SS (TNS -15.1 ns), on the result gather from the
+tiles' ``res_acc`` outputs to ``u_normalizer.sel_acc_q``. The same path read +9.2 ps on placement wires. Its
+nets were much longer than their bounding boxes: ``net15312``, 84 um from corner to corner, carried 41.8 fF
+on global-route wires against 15.0 fF estimated from placement, so the router took about 230 um for it. The
+gather's buffers stand in the channels between tile rows, and a path from there to the spine crosses a tile
+row, over which only M6 and M7 are free.
