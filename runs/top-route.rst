@@ -44,3 +44,27 @@ nets were much longer than their bounding boxes: ``net15312``, 84 um from corner
 on global-route wires against 15.0 fF estimated from placement, so the router took about 230 um for it. The
 gather's buffers stand in the channels between tile rows, and a path from there to the spine crosses a tile
 row, over which only M6 and M7 are free.
+
+Detailed route
+--------------
+
+With the clusters and the clock nets fixed, global routing ended with no overflow after 15 extra iterations
+(14.5 minutes, 20 to 29% usage on M2 to M6, 6% on M7). On its wires: setup -396.5 ps at SS (TNS -15.3 ns),
+hold -92.1 ps at FF (TNS -9.5 ns), the worst hold into ``g_lane[1].u_tile`` with its clock pin 77 ps after
+the launching register at FF. Detailed routing on twelve threads took 69 minutes: 24,826 violations after
+the first pass, 216 after the fifth, and one left at the end, a metal spacing on M4 at the pin of
+``g_buf[1].u_t_ram`` (``rdata[0]``). The route stage now keeps such a database for the ECO.
+
+ECO
+---
+
+On the routed top, extracted: setup -542.6 ps at SS (TNS -13.6 ns), hold -98.9 ps at FF (TNS -10.7 ns),
+1,617 slew violations. The worst setup path is again the result gather: ``u_normalizer.select_q[21]`` drives
+14 loads through 51.8 fF, and the AND-OR gate ``_24427_`` (AO22x1) drives 67.4 fF with 665 ps of slew. The
+repair resized 906 cells and put 344 buffers on 1,373 nets for slew, resized 296 cells for setup and left
+-243.6 ps on 11 endpoints of the gather (RSZ-0062), and inserted 4,244 hold buffers. Legalizing them moved
+cells by 0.5 um on average and 37.1 um at most, so 11,552 nets were routed again.
+
+The gather cannot be mended by sizing: from the tiles' ``res_acc`` pins to ``u_normalizer.sel_acc_q`` it
+crosses up to half the die in one cycle, and the tile's abstract blocks M1 to M6 over its whole outline
+(its own routing uses 410 um of M6), so a horizontal route can cross a tile row only in the 12 um channels.
