@@ -89,3 +89,12 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - not routed yet
      - 128,090 with tiles and SRAMs
+   * - top-route
+     - ustka_attn
+     - detailed route and GDS, whole sign-off run before the ECO
+     - -542.6 (sign-off)
+     - -13,558
+     - -98.9 (sign-off)
+     - 0
+     - 1
+     - see runs/top-route

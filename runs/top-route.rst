@@ -68,3 +68,35 @@ cells by 0.5 um on average and 37.1 um at most, so 11,552 nets were routed again
 The gather cannot be mended by sizing: from the tiles' ``res_acc`` pins to ``u_normalizer.sel_acc_q`` it
 crosses up to half the die in one cycle, and the tile's abstract blocks M1 to M6 over its whole outline
 (its own routing uses 410 um of M6), so a horizontal route can cross a tile row only in the 12 um channels.
+
+Whole sign-off run before the ECO
+---------------------------------
+
+While the ECO's incremental global route ran (over 40 minutes on one thread, with 11,552 nets to route
+again), the final stage's script was run on the detailed-route database in a scratch folder, streamed with
+the tile GDS, and the whole sign-off run was made on it (``signoff run signoff/ustka_attn.toml -D
+layout_db=... -D layout_gds=...``). It is not recorded in ``runs/signoff.csv``: its database is not the one
+that ``make`` builds, which goes through the ECO. What it showed:
+
+- Passed: lock, design, size, bench (16 of 16), coverage, constrained, exceptions, sdc, equivalence of the
+  final netlist with the synthesized one, structure, placement, macros, grid, parasitics and corners. The
+  pending rows of the last six were removed.
+- Setup at SS -542.6 ps (237 endpoints), at TT -216.8 ps, at FF -34.3 ps, all on the result gather; hold at
+  FF -98.9 ps (594 endpoints, into the tiles), at SS -31.3 ps (46 endpoints, scan shift paths in the
+  sequencer's capture registers).
+- Electrical: 2,693 pins over the 320 ps slew limit at SS and 109 over capacitance, on the K/V broadcast
+  registers' outputs and the gather.
+- Clocks: clock-pin slew 74.4 ps at TT on two of 7,617 pins, against 60.
+- Routing: the one M4 spacing violation left by detailed routing.
+- Crossings: the eight scan inputs into the tiles counted as asynchronous, since the functional SDC drops
+  their setup check. They are now listed as static.
+- LVS: the 16 tiles are not at their places in the streamed GDS, so no connection was traced. The tile GDS is
+  merged by ``flow/lib/stream.py``; its placement of the mirrored and rotated copies is the first suspect,
+  and was not examined.
+- gatesim and rtl: every bench test fails on both the synthesized and the final netlist from the first edge
+  of reset: ``fab_wr_ready`` and ``fab_rd_valid`` stay high while ``core_rst_n`` is low, and rows are
+  drained with no head pending. In the random runs of the rtl check 133 of 133 outputs and 5,901 of 6,179
+  registers differ. The final netlist is equivalent to the synthesized one, so the fault lies between the RTL
+  and the synthesized top, or in how the top's netlist is simulated; it was not found. The tile's netlist
+  passes both checks in its own run.
+- Power and IR were not measured, since the workload fails on the netlist.

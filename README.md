@@ -12,9 +12,11 @@ The routed tile (96.8 x 71.3 um, run tile-hold16). Signal pins are on M5 along t
 the SRAM spine in the top.
 
 **Status: the tile is signed off, the top is not.** The tile's whole sign-off run ends in SIGNOFF PASS
-(run tile-hold16). The top has its clock tree and is being taken through routing: the own flow scripts
-reach GDS, but no routed top has been judged yet, so every layout and timing check of the top stands in
-`signoff/pending`.
+(run tile-hold16). The top is detail-routed and streamed to GDS (run top-route), and one whole sign-off run
+was made on that database before its ECO; `signoff/pending` lists every check that it failed. The top misses
+setup by 542.6 ps on the result gather and hold by 98.9 ps into the tiles before the ECO, its netlists fail
+the bench from the first cycle of reset, and the tiles are misplaced in its GDS. The ECO stage
+(`flow/ustka_attn/eco.tcl`) repairs timing on extracted wires, but its routing step has not yet completed.
 
 **RTL freeze.** The RTL is frozen from the normalizer's decoded lane select on (the last change, called for
 by the top's global-route timing in run top-cts: -338 ps on the 16-to-1 select; after the change a trial top
@@ -26,7 +28,7 @@ from a report, a review row or a failing test, named in its commit.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS, extracted), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top after its clock tree: setup -37.5 ps on one scan input (`scan_in[1]` into tile 2), hold +6.6 ps, placement wires | top-cts |
+| | | top, routed, before the ECO (sign-off): setup -542.6 ps at SS, hold -98.9 ps at FF; the ECO's repair read -243.6 ps and met hold, not yet routed | top-route |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
