@@ -100,3 +100,10 @@ that ``make`` builds, which goes through the ECO. What it showed:
   and the synthesized top, or in how the top's netlist is simulated; it was not found. The tile's netlist
   passes both checks in its own run.
 - Power and IR were not measured, since the workload fails on the netlist.
+- DRC (31 minutes): the same 16 misplaced tiles, and front-end spacing markers in the top cell that stock
+  blocks do not have (ACTIVE.S.2A 3,315, ACTIVE.S.2B 310, LIG.LISD.S.6 1,003, and others), the first near
+  (250, 81) um. They were not read further.
+- levels: the tile's own whole run (tile-hold16) predates the normalizer change, a file of the design's list,
+  so it no longer stands for the tile.
+- Figures of the run: 20,114 synthesized cells in the top, standard-cell area 5,252.4 um2, wire length
+  1.514 m, 46,128 timed endpoints.
