@@ -104,6 +104,7 @@ that ``make`` builds, which goes through the ECO. What it showed:
   blocks do not have (ACTIVE.S.2A 3,315, ACTIVE.S.2B 310, LIG.LISD.S.6 1,003, and others), the first near
   (250, 81) um. They were not read further.
 - levels: the tile's own whole run (tile-hold16) predates the normalizer change, a file of the design's list,
-  so it no longer stands for the tile.
+  so it no longer stands for the tile. The tile's whole run was made again on the same tile build afterwards
+  and ends in SIGNOFF PASS with the figures of tile-hold16 (setup +55.8 ps, hold +10.3 ps, 17.05 mW).
 - Figures of the run: 20,114 synthesized cells in the top, standard-cell area 5,252.4 um2, wire length
   1.514 m, 46,128 timed endpoints.
