@@ -63,7 +63,10 @@ On the routed top, extracted: setup -542.6 ps at SS (TNS -13.6 ns), hold -98.9 p
 14 loads through 51.8 fF, and the AND-OR gate ``_24427_`` (AO22x1) drives 67.4 fF with 665 ps of slew. The
 repair resized 906 cells and put 344 buffers on 1,373 nets for slew, resized 296 cells for setup and left
 -243.6 ps on 11 endpoints of the gather (RSZ-0062), and inserted 4,244 hold buffers. Legalizing them moved
-cells by 0.5 um on average and 37.1 um at most, so 11,552 nets were routed again.
+cells by 0.5 um on average and 37.1 um at most, so 11,552 nets were to be routed again. The incremental global
+route of those nets ran for 100 minutes on one thread without ending, and was stopped. Locking the cells
+that the repair did not touch around legalization, so that only new and resized cells move, is the next
+step.
 
 The gather cannot be mended by sizing: from the tiles' ``res_acc`` pins to ``u_normalizer.sel_acc_q`` it
 crosses up to half the die in one cycle, and the tile's abstract blocks M1 to M6 over its whole outline

@@ -16,7 +16,7 @@ the SRAM spine in the top.
 was made on that database before its ECO; `signoff/pending` lists every check that it failed. The top misses
 setup by 542.6 ps on the result gather and hold by 98.9 ps into the tiles before the ECO, its netlists fail
 the bench from the first cycle of reset, and the tiles are misplaced in its GDS. The ECO stage
-(`flow/ustka_attn/eco.tcl`) repairs timing on extracted wires, but its routing step has not yet completed.
+(`flow/ustka_attn/eco.tcl`) repairs timing on extracted wires, but its incremental global route did not end in 100 minutes and was stopped.
 
 **RTL freeze.** The RTL is frozen from the normalizer's decoded lane select on (the last change, called for
 by the top's global-route timing in run top-cts: -338 ps on the 16-to-1 select; after the change a trial top
