@@ -41,8 +41,18 @@ set rtl_files [lsearch -all -inline -not -glob [json_files design.json] rtl/attn
 set tile_files [json_files designs/attn_tile.json]
 
 set dont_use {}
-foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*} {
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
   lappend dont_use -dont_use $pattern
+}
+set logic_args {}
+foreach lib [lrange $libs 0 end-1] {
+  lappend logic_args -liberty $lib
+}
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN, which the scan step swaps for SDFH.
+set flop_dont_use $dont_use
+foreach pattern {DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} {
+  lappend flop_dont_use -dont_use $pattern
 }
 set lib_args {}
 foreach lib $libs {
@@ -70,20 +80,23 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # MAPPING
-dfflibmap -liberty $seq_lib {*}$dont_use
+dfflibmap -liberty $seq_lib {*}$flop_dont_use
 opt
 setundef -zero
 
+# ABC gets the logic libraries only. With the flop library among them it found no inverter or buffer, dropped
+# the inversion that dfflibmap puts behind each DFFHQN, and the netlist failed from reset onwards.
 set delay_target 941
+set abc_script $out_dir/abc.script
+set stream [open $abc_script w]
+puts $stream "strash; dch; map -D $delay_target -B 0.9; topo; stime -c; buffer -c; upsize -c -D $delay_target; dnsize -c -D $delay_target"
+close $stream
 set constraint_file $out_dir/abc.constr
 set stream [open $constraint_file w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $stream "set_load 3.898"
 close $stream
-# ABC's sizing commands (stime, buffer, upsize, dnsize) crash on exit once cells are barred, so mapping stops at
-# topo and sizing is left to repair in the back end.
-abc -script "+strash;dch;map -D $delay_target -B 0.9;topo" \
-  {*}$lib_args {*}$dont_use -constr $constraint_file -D $delay_target
+abc -script $abc_script {*}$logic_args {*}$dont_use -constr $constraint_file -D $delay_target
 
 splitnets
 opt_clean -purge
