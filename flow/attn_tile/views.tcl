@@ -9,7 +9,65 @@ file mkdir $view_dir
 open_stage [expr {$early ? "$block_dir/4_place.odb" : "$block_dir/8_final.odb"}] {ss}
 
 # ABSTRACT
+# M1 to M5 are blocked whole. On M6, which holds the supply straps and a few hundred microns of signal wire, only
+# the drawn shapes are blocked, so that the top can route across the tile rows on M6 rather than only in the
+# channels between them.
+set plain_lef $view_dir/$design.plain.lef
+write_abstract_lef $plain_lef
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+set stream [open $plain_lef]
+set plain_lines [split [read $stream] \n]
+close $stream
+file delete $plain_lef
+set drawn_m6 {}
+set layer ""
+set in_obs 0
+foreach line $plain_lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$in_obs && $layer eq "M6" && [regexp {^\s*RECT\s} $line]} {
+    lappend drawn_m6 $line
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    break
+  }
+}
+if {[llength $drawn_m6] == 0} {
+  error "the unbloated abstract has no M6 obstruction"
+}
+
+set stream [open $view_dir/$design.lef]
+set lines [split [read $stream] \n]
+close $stream
+set kept {}
+set layer ""
+set in_obs 0
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    if {$layer eq "M6"} {
+      lappend kept $line {*}$drawn_m6
+      incr replaced
+      continue
+    }
+  } elseif {$in_obs && $layer eq "M6" && [regexp {^\s*RECT\s} $line]} {
+    continue
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+    set layer ""
+  }
+  lappend kept $line
+}
+if {$replaced != 1} {
+  error "the bloated abstract has $replaced M6 obstruction layers, one was expected"
+}
+set stream [open $view_dir/$design.lef w]
+puts -nonewline $stream [join $kept \n]
+close $stream
+puts "abstract: [llength $drawn_m6] M6 obstruction rectangles"
 
 if {!$early} {
   # LAYOUT
