@@ -14,8 +14,10 @@ def_file, gds_file, design = sys.argv[1:4]
 tech = pya.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
+# The macros' LEFs give their sizes, without which a flipped or rotated macro is placed off its site.
+macro_lefs = os.environ.get("STREAM_LEFS", "").split()
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
-    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts] + macro_lefs
 options.lefdef_config.read_lef_with_def = False
 
 # DEF AND CELLS
@@ -52,5 +54,8 @@ empty = [cell.name for cell in result.each_cell()
          if cell.is_empty() and not any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in black_boxes)]
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout, for example {empty[:5]}")
-result.write(gds_file)
+# Without a timestamp, a rerun writes the same bytes, so the stages after it are not redone.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"stream: {gds_file} with {result.cells()} cells")

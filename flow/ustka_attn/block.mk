@@ -13,6 +13,7 @@ TOP_OPENROAD := openroad -no_init -threads 6 -exit
 TOP_ROUTE_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=12 flow/lib/run
 TOP_ROUTE_OPENROAD := openroad -no_init -threads 12 -exit
 TOP_STREAM_MACROS := $(TOP_TILE_VIEWS)/attn_tile.gds
+TOP_STREAM_LEFS := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach ram,fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 
 # STAMPS
 $(TOP)/synth.md5: FORCE
@@ -33,7 +34,7 @@ $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/final.md5: $(TOP)/7_eco.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds
+	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
 
 # STAGES
 $(TOP)/1_synth.v: $(TOP)/synth.md5
@@ -55,7 +56,7 @@ $(TOP)/7_eco.odb: $(TOP)/eco.md5
 	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_eco.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/eco.tcl
 $(TOP)/8_final.odb: $(TOP)/final.md5
 	@$(TOP_RUN) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/ustka_attn/final.tcl
-	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \
+	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_LEFS="$(TOP_STREAM_LEFS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \
 	  $(TOP)/8_final.def $(TOP)/8_final.gds ustka_attn
 
 # TARGETS
