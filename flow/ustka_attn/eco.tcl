@@ -59,9 +59,30 @@ proc net_signatures {} {
 remove_fillers
 global_route -start_incremental
 set before [net_signatures]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+
+# LEGALIZATION
+# Cells that the repair left as they were are locked while the new and resized ones are legalized. Left free,
+# the untouched cells moved by half a micron on average, and 11,552 nets needed new wires (run top-route).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set after [net_signatures]
 set touched 0
