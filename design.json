@@ -17,6 +17,7 @@
     "rtl/attn_sequencer.sv",
     "rtl/attn_broadcast.sv",
     "rtl/attn_divider.sv",
+    "rtl/attn_result_gather.sv",
     "rtl/attn_normalizer.sv",
     "rtl/attn_ring.sv",
     "rtl/ustka_attn.sv"

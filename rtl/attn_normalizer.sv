@@ -35,6 +35,7 @@ module attn_normalizer
   localparam int BEATS    = LANES * 4;
   localparam int STEP_W   = LANE_W + 2;
   localparam int DIV_LAG  = 8;            // register stages of the divider
+  localparam int ROWS     = LANES / 4;    // tile rows of four lanes
 
   // PASS INFORMATION
   // A pass's lane points are written during the gather in the pass before it and read until its
@@ -154,13 +155,14 @@ module attn_normalizer
   end
 
   // LANE SELECT
-  // The lane is decoded a cycle ahead into one select flop per lane and result word, so that each lane's
-  // results pass a local AND gate and the lanes meet in an OR. A shared 4-bit select fanned out across the die
-  // missed timing by 338 ps after global routing.
+  // The lane is decoded a cycle ahead into one select flop per lane and result word. A shared 4-bit select
+  // fanned out across the die missed timing by 338 ps after global routing. Each tile row is merged in its own
+  // attn_result_gather, which synthesis keeps whole, and the four rows meet in an OR. Merged flat, the lanes
+  // formed one OR chain that ran through all four tile rows and missed setup by 798 ps after global routing.
   logic [LANE_W-1:0]           next_lane;
   logic [LANES-1:0][4:0]       select_q;
-  logic [LANES-1:0][3:0][ACC_W-1:0] masked_acc;
-  logic [LANES-1:0][SUM_W-1:0] masked_sum;
+  logic [ROWS-1:0][3:0][ACC_W-1:0] row_acc;
+  logic [ROWS-1:0][SUM_W-1:0]  row_sum;
   logic [3:0][ACC_W-1:0]       sel_acc_next;
   logic [SUM_W-1:0]            sel_sum_next;
   logic [3:0][ACC_W-1:0]       sel_acc_q;
@@ -175,19 +177,24 @@ module attn_normalizer
         select_q[l][w] <= next_lane == LANE_W'(l);
       end
     end
+  end
 
-    for (genvar w = 0; w < 4; w++) begin : g_mask
-      assign masked_acc[l][w] = res_acc[l][w*ACC_W +: ACC_W] & {ACC_W{select_q[l][w]}};
-    end
-    assign masked_sum[l] = res_sum[l] & {SUM_W{select_q[l][4]}};
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    attn_result_gather u_gather (
+      .res_acc (res_acc[4*r +: 4]),
+      .res_sum (res_sum[4*r +: 4]),
+      .select  (select_q[4*r +: 4]),
+      .row_acc (row_acc[r]),
+      .row_sum (row_sum[r])
+    );
   end
 
   always_comb begin
     sel_acc_next = '0;
     sel_sum_next = '0;
-    for (int l = 0; l < LANES; l++) begin
-      sel_acc_next = sel_acc_next | masked_acc[l];
-      sel_sum_next = sel_sum_next | masked_sum[l];
+    for (int r = 0; r < ROWS; r++) begin
+      sel_acc_next = sel_acc_next | row_acc[r];
+      sel_sum_next = sel_sum_next | row_sum[r];
     end
   end
 

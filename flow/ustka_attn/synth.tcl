@@ -37,7 +37,9 @@ proc json_files {path} {
   regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> list
   return [lmap file [regexp -all -inline {"[^"]+"} $list] {string trim $file {"}}]
 }
+set gather_file rtl/attn_result_gather.sv
 set rtl_files [lsearch -all -inline -not -glob [json_files design.json] rtl/attn_tile*]
+set rtl_files [lsearch -all -inline -not -exact $rtl_files $gather_file]
 set tile_files [json_files designs/attn_tile.json]
 
 set dont_use {}
@@ -62,10 +64,15 @@ foreach lib $libs {
 # READ
 read_slang -D SYNTHESIS --ignore-assertions --top attn_tile {*}$tile_files
 blackbox attn_tile
+# Each tile row's result merge is read on its own and kept as a module, so that ABC cannot chain lanes from
+# different rows. read_slang flattens whatever it elaborates.
+read_slang -D SYNTHESIS --ignore-assertions --top attn_result_gather rtl/attn_pkg.sv $gather_file
+setattr -mod -set keep_hierarchy 1 attn_result_gather
 # The RTL's assertions are for simulation only, and some use sequences that synthesis cannot read.
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
+
 chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 
 # GENERIC SYNTHESIS
