@@ -7,7 +7,7 @@ attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
 attn_tile,hold_slack_ns,0.010304
 attn_tile,period_ns,0.941
-attn_tile,power_mw,17.0453
+attn_tile,power_mw,17.0468
 attn_tile,setup_slack_ns,0.055839
 attn_tile,synth_cells,27812
 attn_tile,timed_endpoints,14126
