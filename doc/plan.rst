@@ -284,7 +284,9 @@ At a pass end each tile moves its sixteen accumulators and its sum into a hold r
 next pass at once. The top reads lane k in cycles 4k to 4k + 3 after the pass end, four accumulators and the
 sum per beat. The lane is selected by an AND gate on each lane's result pins and an OR across the lanes,
 with one decoded select register for each lane and result word (80 in all), loaded a cycle ahead from the
-step tag. Four pipelined dividers each give one quotient per cycle, so the 256 quotients of a pass take
+step tag. The AND gates and the OR of each tile row form one module (``attn_result_gather``), which
+synthesis keeps as a level of its own, and the four row results meet in an OR beside the dividers. Merged
+flat, ABC chained the lanes in order through all four tile rows (run top-remap). Four pipelined dividers each give one quotient per cycle, so the 256 quotients of a pass take
 exactly the 64 cycles of the next pass. Each pass carries every lane's point index, buffer and valid flag to
 the output write (R1), because the index capture is overwritten by the next patch before the last rows are
 written.

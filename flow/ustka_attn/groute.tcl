@@ -34,6 +34,24 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $func_sdc
 free_scan_enable $scan_enable
+report_stage 6_groute_before
+
+# REPAIR
+# Placement wires left the select registers of the gather and the K/V broadcast with weak drivers: on
+# global-route wires the gather read -197.4 ps with 437 ps of slew at a select flop, and hold into the tiles
+# -109.9 ps at FF (run top-remap). Slew, setup and hold are repaired again here, and only the nets that the
+# repair changed are routed again.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $block_dir/reports/6_congestion_design.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $block_dir/reports/6_congestion_timing.rpt
+estimate_parasitics -global_routing
 
 # CHECKS
 check_placement -verbose
