@@ -95,7 +95,8 @@ foreach name [dict keys $after] {
   incr touched
 }
 puts "eco: $touched nets changed or moved"
-global_route -end_incremental -congestion_report_file $block_dir/reports/7_eco_congestion.rpt
+# Overflow left here, around the SRAM inputs, is for detailed routing to clear, and the stage fails if it does not.
+global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/reports/7_eco_congestion.rpt
 
 # FILL AND ROUTE
 # As in the route stage, decaps go in before the wires, and each Vt has its own fill.

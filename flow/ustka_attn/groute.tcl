@@ -50,8 +50,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
 detailed_placement
-global_route -end_incremental -congestion_report_file $block_dir/reports/6_congestion_timing.rpt
+save_stage $block_dir/6_groute_repaired.odb
+
+# The hold buffers crowd the SRAM inputs, where the incremental route could not clear its overflow
+# (GRT-0116), so the design is routed again in full.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints $func_sdc
+free_scan_enable $scan_enable
 
 # CHECKS
 check_placement -verbose
