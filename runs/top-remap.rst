@@ -63,3 +63,24 @@ reads separately and keeps as a hierarchy level, and the normalizer ORs the four
 row modules' cells lie in the channel at the pin edge of their row (median y 351, 268, 163 and 79 um), and
 ``sel_acc_q`` in the spine (median 276, 226 um). The bench passes 16 of 16 tests on the RTL, and the
 gate-level bench 12 of 12 on the synthesized top.
+
+Repair on global-route wires
+----------------------------
+
+With the row modules, global routing ended with no overflow after 9.8 minutes, and setup read -197.4 ps at
+SS (TNS -4.4 ns), hold -109.9 ps at FF (TNS -2.4 ns). The worst setup path again starts at a select
+register, ``u_normalizer.select_q[68]``, now only through one row module and the final OR4, but the SDFHx1
+drove 33 fF with 437 ps of slew and an INVx1 behind it 28 loads: placement wires had hidden the length of
+those nets. The worst hold paths are scan paths between registers whose clocks differ by up to 223 ps at FF
+(``u_normalizer.tag_bank_q[2][0]`` at 334 ps, ``u_fabric_if.heads_done_q[13]`` at 557 ps).
+
+The global-route stage now repairs again on its own wires. repair_design resized 1,105 cells and put 469
+buffers on 683 nets (1,719 slew violations), after which only the scan ports missed setup (-31.0 ps, two
+endpoints). Hold repair added 1,392 buffers, many at the SRAM data inputs. The incremental route of the
+changed nets then stopped with ``GRT-0116 Global routing finished with congestion``, so the stage routes the
+design again in full after the repair (10.8 minutes, no overflow). The stage took 43 minutes in all.
+
+On the new wires: setup -74.0 ps at SS (TNS -284.3 ps), of which the scan input into tile 14 (-74.0 ps,
+no setup check in sign-off's functional mode), ``q_row[67]`` into tile 3 (-39.9 ps) and the gather
+(-23.8 ps); hold -76.1 ps at FF (TNS -1.0 ns), on the status registers between the fabric interface and the
+ring and on scan paths. These are left to the ECO on the routed top.
