@@ -84,3 +84,29 @@ On the new wires: setup -74.0 ps at SS (TNS -284.3 ps), of which the scan input 
 no setup check in sign-off's functional mode), ``q_row[67]`` into tile 3 (-39.9 ps) and the gather
 (-23.8 ps); hold -76.1 ps at FF (TNS -1.0 ns), on the status registers between the fabric interface and the
 ring and on scan paths. These are left to the ECO on the routed top.
+
+Detailed route
+--------------
+
+Detailed routing on twelve threads took 44.6 minutes (46.7 for the stage): 20,694 violations after the
+first pass, 3,596 after the second, and one left from the 11th optimization pass to the last. It is again a
+metal spacing on M4 at ``g_buf[1].u_t_ram`` ``rdata[0]``, (149.168, 214.800) um. The two 256x32 SRAMs are
+stacked with no gap (the lower one ends at y = 214.8 um, where the upper one starts), and the upper one's
+lowest pin lies at that shared edge, beside the lower one's obstruction. Routing cannot clear it; the
+floorplan must leave a gap between the two, which needs a new build from the floorplan.
+
+On extracted wires, before the ECO: setup -55.3 ps at SS (TNS -175.6 ps), on ``q_row`` into tile 3 (a BUFx5
+drives 88 fF and the tile pin sees 783 ps of slew) and on the gather (-39.7 ps from
+``u_normalizer.select_q[68]``); hold -9.1 ps at FF (TNS -137.4 ps, the flow's margin being 10 ps); 1,079
+slew violations.
+
+ECO
+---
+
+The ECO resized 586 cells and put 74 buffers on 518 nets for slew, resized 10 for setup and inserted 804
+hold buffers. With the untouched cells locked, legalization changed 2,594 nets (11,552 in run top-route),
+and their incremental global route ended. Detailed routing then reported ``checkConnectivity break`` on
+5,324 nets, from ``_00000_`` on, far more than were changed, and stopped with a segmentation fault after 22
+minutes. The cause was not found. There was no time for another round in this build, so the final stage's
+script was run on the detailed-route database in a scratch folder, and the whole sign-off run below is on
+that database, not on the one that ``make`` builds.
