@@ -15,7 +15,12 @@ tech = pya.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
 # The macros' LEFs give their sizes, without which a flipped or rotated macro is placed off its site.
-macro_lefs = os.environ.get("STREAM_LEFS", "").split()
+# KLayout reads a relative LEF path from the DEF's folder and skips a missing file, so the paths are made
+# absolute and checked here.
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("STREAM_LEFS", "").split()]
+missing = [path for path in macro_lefs if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"stream: no LEF at {missing}")
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts] + macro_lefs
 options.lefdef_config.read_lef_with_def = False
