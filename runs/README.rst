@@ -38,7 +38,7 @@ run that decided something is beside this file.
      - 0
      - 4,041 after route
 
-The pictures (``attn_tile.png`` and, once the top is routed, ``ustka_attn.png``) are rendered from each
+The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-remap) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
 
 .. list-table:: Current builds
@@ -98,3 +98,12 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 1
      - see runs/top-route
+   * - top-remap
+     - ustka_attn
+     - detailed route and GDS (ECO crashed), whole sign-off run without the ECO
+     - -55.3 (sign-off)
+     - -154.4 (sign-off)
+     - -9.1 (sign-off)
+     - 0
+     - 1
+     - see runs/top-remap

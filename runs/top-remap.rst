@@ -110,3 +110,42 @@ and their incremental global route ended. Detailed routing then reported ``check
 minutes. The cause was not found. There was no time for another round in this build, so the final stage's
 script was run on the detailed-route database in a scratch folder, and the whole sign-off run below is on
 that database, not on the one that ``make`` builds.
+
+Whole sign-off run without the ECO
+----------------------------------
+
+The final stage's script was run on the detail-routed database in a scratch folder and streamed with the
+tile GDS. The first merge of that run still drew the four FS tiles of row 0 below the die: KLayout reads a
+relative LEF path from the DEF's folder and skips a file that it cannot find. ``flow/lib/stream.py`` now
+makes the macros' LEF paths absolute and fails on a missing one, and the whole sign-off run was made on the
+merge that followed (``signoff run signoff/ustka_attn.toml -j 10 -D layout_db=... -D layout_gds=...``). It
+is not recorded in ``runs/signoff.csv``, since its database is not the one that ``make`` builds.
+
+- Passed: lock, size, placement, structure, design, equivalence, grid, parasitics, corners, bench (16 of
+  16), exceptions, constrained, sdc, macros, coverage. gatesim (24 of 25 items), LVS (7 of 8), power (4 of
+  5) and crossings (6 of 7) failed only on their stale pending rows, which are now removed.
+- Slack: setup -55.3 ps at SS on ``q_row[67]`` into tile 3, 7 of 22,918 endpoints, TNS -154.4 ps; the
+  ``scan_out[1]`` budget -21.9 ps; hold -9.1 ps at FF on 49 endpoints (TNS -137.4 ps), from
+  ``done`` into ``u_fabric_if.heads_done_q[0]``.
+- Electrical: 1,150 pins over the 320 ps slew limit at SS (worst 602 ps at ``_28327_/Y``) and 29 over the
+  92.16 fF capacitance limit.
+- Clocks: clock-pin slew 320.1 ps at TT at ``tile_rst_q[12]`` and two other pins, against 60 ps; port
+  skew 157.9 ps at SS at ``u_ring.status_hold_q[19]``, the register before ``scan_out[1]``, against
+  47.1 ps.
+- IR: 4.03% on VDD (28.2 mV at 235.2, 268.7 um) and 3.80% on VSS (26.6 mV at tile 12), against the top's
+  share of 2%.
+- rtl: in the random runs, 1,018 of 6,618 registers' next states and the ``ce_in`` of four SRAMs differ
+  from the RTL, and 1,125 RTL registers and 1,039 netlist registers have no partner. The bench passes on
+  both netlists, so the pairing of registers is the first suspect; it was not examined.
+- Routing: the one M4 spacing violation at the abutting 256x32 SRAMs.
+
+Own checks on the same database
+-------------------------------
+
+- Scan shift (``make check-scan-top``): nine chains, 7,867 or 7,868 flops in chains 0 to 7 through the
+  tiles and 88 in chain 8; 2,304 scan output bits compared over 8,124 cycles, SCAN SHIFT PASS.
+- Flat timing (``make check-flat-timing`` with the scratch netlist and SPEF, 540,885 cells): func setup
+  -114.4 ps at SS and hold -19.5 ps at FF on core_clk, that is 59.1 ps and 10.4 ps worse than sign-off's
+  figures from the tile's views. In shift mode ring_clk hold reads -5.1 ps at SS, and the path_delay group
+  reads about -4.3 ns from ``scan_en``, which the shift SDC holds at 1 by case analysis; the script's
+  reading of that mode is suspect and was not diagnosed.

@@ -6,17 +6,21 @@ rows in point order. It is built on ASAP7 at 1.0625 GHz as sixteen query-lane ti
 hardened once and placed sixteen times) under a control top (`ustka_attn`) that holds the fabric port,
 the sequencer, the K/V broadcast, the normalizer, the control ring and ten SRAM macros.
 
-![attn_tile, routed](runs/attn_tile.png)
+![ustka_attn, routed](runs/ustka_attn.png)
 
-The routed tile (96.8 x 71.3 um, run tile-hold16). Signal pins are on M5 along the south edge, which faces
-the SRAM spine in the top.
+The detail-routed top (433.3 x 432.0 um, run top-remap): four rows of four tiles, the SRAM spine between
+the inner rows, and the 30 x 30 um keep-out at the south-east corner. The routed tile alone is in
+`runs/attn_tile.png`.
 
 **Status: the tile is signed off, the top is not.** The tile's whole sign-off run ends in SIGNOFF PASS
-(run tile-hold16). The top is detail-routed and streamed to GDS (run top-route), and one whole sign-off run
-was made on that database before its ECO; `signoff/pending` lists every check that it failed. The top misses
-setup by 542.6 ps on the result gather and hold by 98.9 ps into the tiles before the ECO, its netlists fail
-the bench from the first cycle of reset, and the tiles are misplaced in its GDS. The ECO stage
-(`flow/ustka_attn/eco.tcl`) repairs timing on extracted wires, but its incremental global route did not end in 100 minutes and was stopped.
+(run tile-hold16, repeated on its current GDS). The top is rebuilt with a corrected synthesis mapping and a
+row-by-row result gather, detail-routed and streamed to GDS with the tiles on their sites (run top-remap).
+Its ECO stage crashed in detailed routing, so the whole sign-off run of the top was made on the
+detail-routed database without the ECO, in a scratch folder. There the bench passes on both netlists, and
+equivalence, crossings, LVS, power, grid, placement and macros pass. It misses setup by 55.3 ps at SS on
+seven endpoints and hold by 9.1 ps at FF, leaves 1,150 slew violations and one router violation at the
+abutting 256x32 SRAMs, and its static IR drop is 4.0% against the top's 2% share. `signoff/pending` lists
+every open item with its figure.
 
 **RTL freeze.** The RTL is frozen from the normalizer's decoded lane select on (the last change, called for
 by the top's global-route timing in run top-cts: -338 ps on the 16-to-1 select; after the change a trial top
@@ -28,7 +32,7 @@ from a report, a review row or a failing test, named in its commit.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS, extracted), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top, routed, before the ECO (sign-off): setup -542.6 ps at SS, hold -98.9 ps at FF; the ECO's repair read -243.6 ps and met hold, not yet routed | top-route |
+| | | top, detail-routed, without the ECO (sign-off): setup -55.3 ps at SS, hold -9.1 ps at FF; flat timing -114.4 ps and -19.5 ps | top-remap |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
@@ -38,7 +42,7 @@ from a report, a review row or a failing test, named in its commit.
 | Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | floorplan check |
 | SLVT share | at most 35% of cells | tile 0.4%, top 0.8% after its clock tree | `make check-vt-mix`, top-cts |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top not measured | tile-hold16 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 4.03% VDD, 3.80% VSS (sign-off, over) | tile-hold16, top-remap |
 | Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; early sign-off passes on the synthesized and placed top | CI, top-place |
 | Power | | tile 17.0 mW on the workload (sign-off) | tile-hold16 |
 
