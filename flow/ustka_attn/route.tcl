@@ -25,8 +25,7 @@ global_connect
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
-# Violations that the router leaves are the ECO stage's to clear, so the database is kept; the ECO stage fails while
-# any are left.
+# Violations that the router leaves are the ECO stage's to clear, so the database is kept.
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
   error "detailed route gave no violation count"
 }
