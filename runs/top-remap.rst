@@ -149,3 +149,12 @@ Own checks on the same database
   figures from the tile's views. In shift mode ring_clk hold reads -5.1 ps at SS, and the path_delay group
   reads about -4.3 ns from ``scan_en``, which the shift SDC holds at 1 by case analysis; the script's
   reading of that mode is suspect and was not diagnosed.
+
+Mutants
+-------
+
+The top's mutant check passes its bar, with one survivor: ``u_sequencer.late_q`` stuck at 0 in the
+condition ``frame_end & !late_q & !late_start`` (``rtl/attn_sequencer.sv``, line 173), which loads the
+frame registers at a frame end while ``late_q`` is set. No test yet tells the two apart; a late-start case
+that changes the gather's buffer or pass between the late frame end and the next one is the missing test.
+It was not written in this run, and the survivor stands as a known miss.
