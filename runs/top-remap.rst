@@ -156,5 +156,5 @@ Mutants
 The top's mutant check passes its bar, with one survivor: ``u_sequencer.late_q`` stuck at 0 in the
 condition ``frame_end & !late_q & !late_start`` (``rtl/attn_sequencer.sv``, line 173), which loads the
 frame registers at a frame end while ``late_q`` is set. No test yet tells the two apart; a late-start case
-that changes the gather's buffer or pass between the late frame end and the next one is the missing test.
+that changes the gather's buffer or pass between the late frame end and the next one is the likely missing case, not confirmed.
 It was not written in this run, and the survivor stands as a known miss.
