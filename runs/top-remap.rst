@@ -138,6 +138,13 @@ is not recorded in ``runs/signoff.csv``, since its database is not the one that 
   from the RTL, and 1,125 RTL registers and 1,039 netlist registers have no partner. The bench passes on
   both netlists, so the pairing of registers is the first suspect; it was not examined.
 - Routing: the one M4 spacing violation at the abutting 256x32 SRAMs.
+- DRC (32 minutes, on 388 of the die's 1,936 windows): no marker outside the 15 rules that stock blocks
+  break too; the front-end markers of run top-route are gone with the tiles on their sites. Its pending row
+  is removed.
+- levels: the tile's whole run was older than the normalizer's change to the row gather, a file of the
+  design's list, so the tile's whole run was made again afterwards.
+- Figures: 40,459 placed cells in the top, 5,785.5 um2 of standard cells, 459,483 logic cells at both
+  levels, 1.383 m of wire, 383.0 mW on the workload (an estimate, since the SRAMs have a typical view only).
 
 Own checks on the same database
 -------------------------------

@@ -17,7 +17,7 @@ the inner rows, and the 30 x 30 um keep-out at the south-east corner. The routed
 row-by-row result gather, detail-routed and streamed to GDS with the tiles on their sites (run top-remap).
 Its ECO stage crashed in detailed routing, so the whole sign-off run of the top was made on the
 detail-routed database without the ECO, in a scratch folder. There the bench passes on both netlists, and
-equivalence, crossings, LVS, power, grid, placement and macros pass. It misses setup by 55.3 ps at SS on
+equivalence, crossings, LVS, DRC, power, grid, placement and macros pass. It misses setup by 55.3 ps at SS on
 seven endpoints and hold by 9.1 ps at FF, leaves 1,150 slew violations and one router violation at the
 abutting 256x32 SRAMs, and its static IR drop is 4.0% against the top's 2% share. `signoff/pending` lists
 every open item with its figure.
@@ -36,15 +36,15 @@ from a report, a review row or a failing test, named in its commit.
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 16 x 31,276 (routed tile) + 33,505 (top after its clock tree) = 533,921, 14% over | tile-hold16, top-cts |
+| Cells | about 467,000 placed | 16 x 31,276 (routed tile) + 40,459 (routed top) = 540,875, 16% over; 459,483 logic cells without taps and fill (sign-off) | tile-hold16, top-remap |
 | Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4%, top 0.8% after its clock tree | `make check-vt-mix`, top-cts |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.8%, whole design 0.45% (2,426 of 540,875) | `make check-vt-mix`, top-remap |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 4.03% VDD, 3.80% VSS (sign-off, over) | tile-hold16, top-remap |
 | Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; early sign-off passes on the synthesized and placed top | CI, top-place |
-| Power | | tile 17.0 mW on the workload (sign-off) | tile-hold16 |
+| Power | | tile 17.0 mW on the workload (sign-off); top 383.0 mW with its 16 tiles and the SRAMs, estimate (sign-off without the ECO) | tile-hold16, top-remap |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
