@@ -22,10 +22,10 @@ seven endpoints and hold by 9.1 ps at FF, leaves 1,150 slew violations and one r
 abutting 256x32 SRAMs, and its static IR drop is 4.0% against the top's 2% share. `signoff/pending` lists
 every open item with its figure.
 
-**RTL freeze.** The RTL is frozen from the normalizer's decoded lane select on (the last change, called for
-by the top's global-route timing in run top-cts: -338 ps on the 16-to-1 select; after the change a trial top
-build read -1.5 ps setup and +7.5 ps hold after its clock tree). From here an RTL change needs a reason
-from a report, a review row or a failing test, named in its commit.
+**RTL freeze.** The RTL is frozen from the row-by-row result gather on (the last change, called for by the
+top's global-route timing in run top-remap: -798.4 ps with the sixteen lanes merged as one chain, -197.4 ps
+after the change). From here an RTL change needs a reason from a report, a review row or a failing test,
+named in its commit.
 
 ## Targets
 
