@@ -110,9 +110,16 @@ set middle [expr {$die_width / 2}]
 set k_left [place_pair k [expr {$middle - $pair_gap / 2 - $pair_width}]]
 place_pair v [expr {$middle + $pair_gap / 2}]
 set table_x [snap [expr {$k_left - $table_channel - $table_width}] 0.432]
+# The upper table stands one 2.16 um step clear of the lower one. Abutted, the pin at the foot of the upper
+# table broke M4 spacing against the lower table's top edge (run top-remap), and at 42 um up it was also half
+# an M4 pitch off the tracks.
+set table_step [expr {ceil(($table_height + 1.0) / 2.16) * 2.16}]
 place_macro -macro_name [dict get $srams t0] -location [list $table_x $macro_y] -orientation MY
-place_macro -macro_name [dict get $srams t1] -location [list $table_x [expr {$macro_y + $table_height}]] -orientation MY
-set channel_box(t) [list [expr {$table_x + $table_width}] $macro_y $k_left [expr {$macro_y + 2 * $table_height}]]
+place_macro -macro_name [dict get $srams t1] -location [list $table_x [expr {$macro_y + $table_step}]] -orientation MY
+if {$macro_y + $table_step + $table_height > $sram_y + $sram_band} {
+  error "the stacked tables reach out of the SRAM band"
+}
+set channel_box(t) [list [expr {$table_x + $table_width}] $macro_y $k_left [expr {$macro_y + $table_step + $table_height}]]
 set q_left [place_pair q [expr {$table_x - $pair_gap - $pair_width}]]
 set o_left [place_pair o [expr {$q_left - $pair_gap - $pair_width}]]
 if {$o_left < $die_margin + 8.0} {
