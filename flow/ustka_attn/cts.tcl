@@ -31,9 +31,12 @@ if {[dict size $sram_clocks] != 10} {
 # up to 194 um, and one leaf drove four tiles through 71 fF: tile 6's clock pin then arrived 83 ps after the top's
 # registers at FF on global-route wires, with 200 to 800 ps of slew (run top-route). At most two sinks within
 # 40 um share a leaf.
+# The registers were clustered by the buffer's load alone, with no bound on a cluster's size: the leaf of
+# tile_rst_q[12], in the channel north of tile 12, stood 82 um away in the spine band, and its clock pin read
+# 320 ps of slew at TT after routing, against 60 (run top-remap). Register clusters now span at most 40 um too.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 40
+  -macro_clustering_size 2 -macro_clustering_max_diameter 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.

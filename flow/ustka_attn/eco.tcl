@@ -33,6 +33,12 @@ proc read_timing {} {
   free_scan_enable $::scan_enable
 }
 
+# The route stage's violations, from its report: one marker a violation.
+set stream [open $block_dir/reports/7_route_drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "eco: the route stage left $route_violations violations"
+
 extract_wires $block_dir/7_eco_before.spef
 read_timing
 report_stage 7_eco_before
@@ -88,17 +94,13 @@ set after [net_signatures]
 set touched 0
 foreach name [dict keys $after] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set net [[ord::get_db_block] findNet $name]
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr touched
 }
 puts "eco: $touched nets changed or moved"
-# Overflow left here, around the SRAM inputs, is for detailed routing to clear, and the stage fails if it does not.
+# Overflow left here, around the SRAM inputs, is for detailed routing to clear.
 global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/reports/7_eco_congestion.rpt
 
-# FILL AND ROUTE
+# FILL
 # As in the route stage, decaps go in before the wires, and each Vt has its own fill.
 set fill {}
 foreach vt {L SL} {
@@ -109,12 +111,34 @@ foreach vt {L SL} {
 filler_placement $fill
 check_placement -verbose
 global_connect
-detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-# The database is kept whatever the count, and sign-off's routing check judges it. The stacked 256x32 SRAMs
-# abut, and the M4 pin of the upper one at their shared edge keeps one spacing violation (run top-remap).
-if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
-  error "the ECO's detailed route gave no violation count"
+
+# ROUTE
+# The incremental global route has given the changed nets new guides, and every other net keeps its own. With
+# only the changed nets' wires taken up, the ECO's detailed route reported broken connectivity on 5,324 nets and
+# crashed after 22 minutes (run top-remap), so every signal wire is taken up and the whole top is routed again
+# from the guides. A round that changed no net and inherits no violation keeps the routed wires.
+if {![string is integer -strict $route_violations]} {
+  error "the route stage's violation count is unknown"
 }
+if {$touched == 0 && $route_violations == 0} {
+  puts "eco: no net changed and the route is clean, so the wires stay"
+  set violations 0
+} else {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets taken up"
+  detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
+    error "the ECO's detailed route gave no violation count"
+  }
+}
+# The database is kept whatever the count, and sign-off's routing check judges it.
 puts "eco: detailed route left $violations violations"
 
 # CHECKS

@@ -59,6 +59,17 @@ global_route -congestion_iterations 30 -congestion_report_file $block_dir/report
 estimate_parasitics -global_routing
 read_constraints $func_sdc
 free_scan_enable $scan_enable
+report_stage 6_groute_rerouted
+
+# The full route moves the clock wires too. After it, hold at FF read -76.1 ps where the repair had left +10, and
+# setup -74.0 ps (run top-remap), so a second, smaller round repairs on the new wires and routes only its own
+# nets again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/reports/6_congestion_second.rpt
+estimate_parasitics -global_routing
 
 # CHECKS
 check_placement -verbose

@@ -10,18 +10,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 reach the top's own cells through M5 and M6 straps at the tile's pitch. M8 and M9 carry the
-# supply across the die from the bumps. Narrow M7 straps drop it to every M6 strap that they cross, the top's and
-# the tiles' alike. Stacked vias from M9 straight to M6 collide with the M8 straps, and would block about three
-# times as many M7 tracks as these straps do.
+# Rails on M1 and M2 reach the top's own cells through M5 and M6 straps. M8 and M9 carry the supply across the
+# die from the bumps. Narrow M7 straps drop it to every M6 strap that they cross, the top's and the tiles' alike.
+# Stacked vias from M9 straight to M6 collide with the M8 straps, and would block about three times as many M7
+# tracks as these straps do.
+# Static drop on the grid of run top-remap was 4.03% on VDD, in the logic band under tile row 2, and 3.80% on VSS,
+# at tile 12, against the top's 2% share. Scaling each layer's resistance by a tenth on that database showed no
+# single layer behind it: M5 4.7 mV of the 28.2, M1 and M2 with their vias 4.8, M6 2.8, M7 2.4, M8 and M9 2.9.
+# So every level is made stronger where routing can spare it:
+# - M5 at the tile's 5.4 um pitch, which halves each strap's current and doubles the M2-to-M5 via stacks;
+# - M6 at 0.608 um, the widest odd multiple of its 32 nm minimum that the rules allow below 640 nm;
+# - M7 at 5.4 um, which doubles the crossings with every M6 strap (M7 carried 2.5% of its tracks' demand);
+# - M8 and M9, which carry no signals, at 1.8 um every 3 um, within their 2 um maximum width and 1 um spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.608 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.3
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

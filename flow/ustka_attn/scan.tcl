@@ -55,6 +55,34 @@ proc scan_clock_port {inst} {
   error "scan: no clock port found for [$inst getName]"
 }
 
+# The middle of a port's pin, in database units.
+proc scan_port_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "scan: port $name has no pin shape"
+}
+
+# Whether a flop's clock pin sits on the clock port's own net, with no gate or buffer between.
+proc scan_on_clock_port {inst port} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_stitch_top {core_chains ring_chain {strip_width 6.0}} {
   set block [ord::get_db_block]
   set core {}
@@ -67,6 +95,34 @@ proc scan_stitch_top {core_chains ring_chain {strip_width 6.0}} {
       ring_clk { lappend ring [list $inst $x $y] }
       default { error "scan: [$inst getName] is clocked by neither core_clk nor ring_clk" }
     }
+  }
+
+  # Tails: each core chain ends on the flop nearest its scan_out pin that takes core_clk straight from the port,
+  # as the fabric port registers do. Ending on the last flop of its share, chain 1 ended in the middle of the die
+  # on a gated branch, whose clock came 158 ps after the mean of the port registers at SS (run top-remap).
+  set tails {}
+  for {set c 0} {$c < $core_chains} {incr c} {
+    lassign [scan_port_center "scan_out\[$c\]"] port_x port_y
+    set best -1
+    set index 0
+    foreach flop $core {
+      set inst [lindex $flop 0]
+      if {[string match *stage1_q* [$inst getName]] || ![scan_on_clock_port $inst core_clk]} {
+        incr index
+        continue
+      }
+      set distance [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "scan: no flop on the core_clk port net for the tail of chain $c"
+    }
+    lappend tails [lindex $core $best]
+    set core [lreplace $core $best $best]
   }
 
   # Core chains: halves of equal count by x, then quarters of each half by y from the north.
@@ -90,8 +146,8 @@ proc scan_stitch_top {core_chains ring_chain {strip_width 6.0}} {
       set first [odb::dbNet_create $block "scan_tile_out_$c"]
       $tile_out connect $first
     }
-    scan_link $first [scan_serpentine $group $strip_width] "scan_out\[$c\]"
-    lappend lengths [llength $group]
+    scan_link $first [concat [scan_serpentine $group $strip_width] [list [lindex $tails $c]]] "scan_out\[$c\]"
+    lappend lengths [expr {[llength $group] + 1}]
   }
 
   # Ring chain: from scan_in and back to scan_out on the north edge.
