@@ -38,6 +38,43 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 2 -macro_clustering_max_diameter 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# LONG BRANCHES
+# The tree's upper levels can drive a lone register far away: tile_rst_q[12], in the channel north of tile 12,
+# hung on an H-tree buffer 82 um away in the spine band, through 35 fF of wire, and its clock pin read 320 ps of
+# slew at TT after routing, against 60 (run top-remap). The registers that stand more than 70 um from their
+# clock driver get one clock buffer a net, halfway between the driver and their centre. The tiles, clock gates
+# and buffers are left as the builder balanced them.
+set branch_limit 70.0
+set micron [$block getDbUnitsPerMicron]
+set branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]
+    if {$distance <= $branch_limit} continue
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    puts [format "cts: %s is %.1f um from its clock driver" [[$iterm getInst] getName] $distance]
+  }
+  if {![llength $pins]} continue
+  set count [llength $pins]
+  set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $micron}] [expr {($sum_y / $count + $driver_y) / 2.0 / $micron}]]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $clock_buffer -location $location \
+    -buffer_name clkbuf_branch_$branches -net_name clknet_branch_$branches
+  puts [format "cts: clkbuf_branch_%d drives %d registers from %.1f %.1f" $branches $count {*}$location]
+  incr branches
+}
+puts "cts: $branches long clock branches buffered"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.
 proc register_leaves {clock} {
