@@ -46,8 +46,8 @@ module attn_divider
   // stage one more bit, down to bit 0 in stage H.
   for (genvar i = 0; i < 4; i++) begin : g_lane
     logic [ACC_W-1:0]   magnitude_q;
-    logic               sign_q [DIV_STAGES];
-    logic               over_q [1:DIV_STAGES-1];
+    logic [DIV_STAGES-1:0] sign_q;
+    logic [DIV_STAGES-1:1] over_q;
     logic [6:0]         quot_q [1:DIV_STAGES-1];
     logic [ACC_W-1:0]   rem_q  [1:DIV_STAGES-1];
     logic [ACC_W:0]     step   [1:DIV_STAGES-1];

@@ -69,7 +69,9 @@ blackbox attn_tile
 read_slang -D SYNTHESIS --ignore-assertions --top attn_result_gather rtl/attn_pkg.sv $gather_file
 setattr -mod -set keep_hierarchy 1 attn_result_gather
 # The RTL's assertions are for simulation only, and some use sequences that synthesis cannot read.
-read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+# Unpacked arrays stay registers. Taken as memories, the normalizer's bank entries came out as two words of 72
+# bits, and 1,018 registers could not be paired with the RTL's by name.
+read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
