@@ -29,10 +29,12 @@ fi
 
 # SESSIONS
 # One mode and one corner per sta session, because with several corners loaded a generated clock's latency
-# mixes them. At most four sessions of two threads run at once.
+# mixes them.
+sessions=${FLAT_SESSIONS:-4}
+threads=${FLAT_THREADS:-2}
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
-    while (($(jobs -rp | wc -l) >= 4)); do
+    while (($(jobs -rp | wc -l) >= sessions)); do
       wait -n
     done
     session=$out_dir/$mode.$corner
@@ -40,7 +42,7 @@ for mode in "${modes[@]}"; do
       start=$(date +%s)
       FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RESULT=$session.result \
         FLAT_TOP_SPEF=$session_top_spef FLAT_TILE_SPEF=$session_tile_spef \
-        timeout "$time_limit" sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > "$session.log" 2>&1
+        timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$session.log" 2>&1
       status=$?
       echo "$status $(($(date +%s) - start))" > "$session.status"
     ) &

@@ -163,9 +163,10 @@ foreach file $sdc_files {
 set_propagated_clock [all_clocks]
 
 # SHIFT CLOCK GATES
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave every gated flop
-# untimed in shift mode. The held value moves from the scan_en port to the scan flops' own SE pins, and the
-# gates' SE pins are left free, as they are in the circuit's shift timing.
+# With SE held at 1, OpenSTA keeps only the clock gate cell's fall arc from CLK to GCLK, so no rising edge passes
+# and every gated flop would be untimed in shift mode. The held value moves from the scan_en port to the scan
+# flops' own SE pins, and the gates' SE pins are left free. In the circuit they are held at 1 as well.
+set gate_enables {}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
@@ -174,18 +175,56 @@ if {$mode eq "shift"} {
     error "[llength $scan_flops] scan flops, but [llength $scan_enables] SE pins"
   }
   set_case_analysis 1 $scan_enables
-  puts "shift: scan_en held at 1 on [llength $scan_enables] scan flops, clock gates left free"
+
+  # Scan enable loads
+  # The move matches the SDC only while scan_en reaches SE pins alone, through buffers, and reaches every scan flop.
+  set drivers [list [sta::find_pin scan_en]]
+  set flop_enables 0
+  while {[llength $drivers]} {
+    set pins [[lindex $drivers end] connected_pin_iterator]
+    set drivers [lrange $drivers 0 end-1]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load] || [$pin is_hierarchical]} continue
+      if {[$pin is_top_level_port]} {
+        error "scan_en reaches the port [sta::get_full_name $pin]"
+      }
+      set cell [[$pin instance] liberty_cell]
+      if {[$cell is_buffer]} {
+        lappend drivers {*}[get_pins -of_objects [$pin instance] -filter "direction == output"]
+      } elseif {[$pin port_name] eq "SE" && [string match SDFH* [$cell name]]} {
+        incr flop_enables
+      } elseif {[$pin port_name] eq "SE" && [string match ICG* [$cell name]]} {
+        dict set gate_enables [sta::get_full_name $pin] 1
+      } else {
+        error "scan_en reaches [sta::get_full_name $pin] ([$cell name]), which is no scan enable"
+      }
+    }
+    $pins finish
+  }
+  if {$flop_enables != [llength $scan_flops]} {
+    error "scan_en reaches $flop_enables of [llength $scan_flops] scan flops"
+  }
+
+  # Scan enable launches nothing
+  # False path from scan_en, because the SDC holds the port at 1 through the whole shift and the gates' SE pins
+  # are free only so that the clock passes.
+  set_false_path -from [get_ports scan_en]
+  puts "shift: scan_en held at 1 on $flop_enables scan flops, [dict size $gate_enables] clock gates left free"
 }
 
 # CONSTRAINED
 # In shift mode the functional inputs of many flops are held by scan_en, and some clock gates are stopped.
-# An endpoint that holds a constant, or whose every setup check is clocked from a constant, needs no constraint.
-# Every other unconstrained endpoint counts.
+# An endpoint that holds a constant, or whose every setup check is clocked from a constant, needs no constraint,
+# and neither does a clock gate's SE pin that is left free in shift mode. Every other unconstrained endpoint counts.
 proc constant {pin} {
   return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
 }
 
 proc held {name} {
+  if {[dict exists $::gate_enables $name]} {
+    return 1
+  }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
     return 0
@@ -229,7 +268,7 @@ foreach line [split $problems \n] {
     lappend other $line
   }
 }
-puts "constrained: $unconstrained unconstrained endpoints, $excused more held by a constant"
+puts "constrained: $unconstrained unconstrained endpoints, $excused more held"
 lappend results "unconstrained $unconstrained"
 if {[llength $other]} {
   puts [join [lrange $other 0 19] \n]
