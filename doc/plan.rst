@@ -524,6 +524,38 @@ top's grid, from the die's supply to the tile pins and the SRAM pins. The SRAMs 
 carries the current of all sixteen tiles and the SRAMs, while a tile's grid spreads only its own current
 over 68 um from straps above it.
 
+**Top grid.** Each rail has a 16 um bump every 50 um in both directions, the two rails offset by 25 um.
+The straps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+     - Role
+   * - M9, M8
+     - 1.8
+     - 6.0
+     - spread the bump current across the die; no signal uses them
+   * - M7
+     - 0.544
+     - 5.4
+     - drop the supply to every M6 strap that it crosses, the tiles' pins included
+   * - M6
+     - 0.608
+     - 10.8
+     - feed the top's logic bands and channels
+   * - M5
+     - 0.12
+     - 5.4
+     - reach the M1 and M2 rails through via stacks, as in the tile
+
+A grid with M5 and M7 at 10.8 um, M6 at 0.288 um and M8 and M9 at 1.6 um every 10.8 um dropped 4.0% (run
+top-remap). No single layer caused it, so every layer was strengthened where routing could spare the tracks.
+M7 carried 2.5% of its track demand, M8 and M9 carry none, and M7's straps stay at 0.544 um because the rules
+allow no M7 wider than 640 nm.
+
 Verification
 ------------
 

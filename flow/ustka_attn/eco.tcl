@@ -70,7 +70,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+# Flat timing read hold into the tiles 19.5 ps short at FF where the tiles' views gave the top +10 ps (run
+# top-remap), so the ECO repairs hold with 30 ps of margin.
+set eco_hold_margin 30
+repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_vt_swap
 
 # LEGALIZATION
 # Cells that the repair left as they were are locked while the new and resized ones are legalized. Left free,
