@@ -38,7 +38,7 @@ run that decided something is beside this file.
      - 0
      - 4,041 after route
 
-The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-remap) are rendered from each
+The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-grid, without the M8 and M9 straps) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
 
 .. list-table:: Current builds
@@ -98,6 +98,15 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 1
      - see runs/top-route
+   * - top-grid
+     - ustka_attn
+     - GDS after the ECO, whole sign-off run (SIGNOFF OPEN, 26 checks pass)
+     - -27.8 (sign-off)
+     - -474.8 (sign-off)
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 6,624.6
    * - top-remap
      - ustka_attn
      - detailed route and GDS (ECO crashed), whole sign-off run without the ECO

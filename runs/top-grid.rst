@@ -119,3 +119,111 @@ design and the mutant side by side over the twelve runs, with unknowns at 0, saw
 on that comparison and on reading the RTL, not on a proof. The guess in top-remap, that a late start which
 changes the gather's buffer or pass would catch it, cannot happen, since the gather registers change only on
 ``start`` or ``decide``, and neither fires in the prologue.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - clock tree
+     - -28.2
+     - -40.3
+     - 0.0
+     - placement wires
+   * - global route, first estimate
+     - -253.3
+     - -9,898.3
+     - -115.0
+     - before repair
+   * - global route, after the full reroute
+     - -162.9
+     - -849.7
+     - -31.9
+     - first repair round on the incremental wires
+   * - global route, after the second round
+     - -124.5
+     - -141.9
+     - -0.5
+     - the worst is ``scan_in[7]`` into tile 14, which the stage's SDC still times
+   * - ECO, extracted, before repair
+     - -73.5
+     - -446.7
+     - -8.3
+     - detailed route left 0 violations (49.6 min)
+   * - ECO, extracted, after its reroute
+     - -27.8
+     - -496.1
+     - 0.0
+     - repair had reached +0.4 ps and +3.6 ps on the route stage's wires
+
+Global routing with its two repair rounds took 78 minutes, detailed routing 49.6 minutes with no
+violation left, and the ECO 81 minutes, most of it the detailed route of the whole top from the guides,
+again with no violation left. The ECO's hold repair stopped short of its 30 ps margin (RSZ-0064) after 180
+buffers.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/ustka_attn.toml --record``, 28 minutes for its DRC) ends in SIGNOFF OPEN:
+26 checks pass, and slack, clocks and electrical stay open on their pending rows. Against top-remap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-remap (no ECO)
+     - top-grid
+   * - setup at SS
+     - -55.3 ps, 7 endpoints
+     - -27.8 ps, 47 endpoints (``q_row[29]`` into tile 3)
+   * - hold at FF
+     - -9.1 ps, 49 endpoints
+     - +12.0 ps
+   * - slew over the limit at SS
+     - 1,150 pins, worst 602 ps
+     - 435 pins, worst 591.6 ps (``hold21467/A``)
+   * - capacitance
+     - 29 pins over
+     - passes
+   * - clock-pin slew at TT
+     - 320.1 ps, 3 pins
+     - 69.8 ps, 22 pins behind the fabric's stage clock gate
+   * - port skew at SS
+     - 157.9 ps
+     - passes
+   * - static drop
+     - 4.03% VDD, 3.80% VSS
+     - 1.77% VDD, 1.64% VSS
+   * - router violations
+     - 1
+     - 0
+   * - rtl
+     - 1,018 registers differ
+     - passes
+   * - power (estimate)
+     - 383.0 mW
+     - 382.6 mW
+
+The query broadcast is now the worst setup path. ``q_row[29]`` reaches tile 3 through 99.6 fF on the last
+buffer, and the tile pin sees 591 ps of slew::
+
+    q_row[29]$_DFF_P_/QN          0.6429
+    place14223/Y (BUFx5)   99.6 fF   1.1189
+    g_lane[3].u_tile/q_row[29]    1.3137   slew 0.5908
+
+The 22 clock pins over 60 ps at TT hang 40 to 60 um from their driver, under the 70 um bound of the long-branch
+rule, so that rule does not yet reach them.
+
+Own checks on the final databases: scan shift through all nine chains passes, and so do the floorplan, Vt mix,
+tile fanout, four-state reset and IR split checks (0.54% + 1.77% = 2.31%, within 3%). Flat timing fails: func
+core_clk setup -156.3 ps at SS (into the query_row registers of tiles 14 and 15) and -8.5 ps at TT, and
+core_clk hold -10.3 ps at FF and -2.6 ps at TT in both modes. ring_clk and path_delay pass in both modes.
+
+Not done in this run: the broadcast's buffering into the tiles, a second ECO round on the rerouted wires, and
+the long-branch rule for the gated stage registers.

@@ -19,6 +19,8 @@ view.zoom_fit()
 # Device layers are hidden so the picture shows placement and routing, which is what the block
 # owner reads. Each metal keeps its default colour from the layer properties.
 hidden = {1, 2, 7, 10, 11, 12, 13, 88, 89, 98, 99, 100, 101, 235}
+# The top's M8 and M9 straps and their vias cover most of the die and would hide everything below them.
+hidden |= {75, 80, 85, 90, 95}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

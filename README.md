@@ -8,43 +8,44 @@ the sequencer, the K/V broadcast, the normalizer, the control ring and ten SRAM 
 
 ![ustka_attn, routed](runs/ustka_attn.png)
 
-The detail-routed top (433.3 x 432.0 um, run top-remap): four rows of four tiles, the SRAM spine between
-the inner rows, and the 30 x 30 um keep-out at the south-east corner. The routed tile alone is in
-`runs/attn_tile.png`.
+The routed top after its ECO (433.3 x 432.0 um, run top-grid), without the M8 and M9 supply straps: four
+rows of four tiles, the SRAM spine between the inner rows, and the 30 x 30 um keep-out at the south-east
+corner. The routed tile alone is in `runs/attn_tile.png`.
 
 **Status: the tile is signed off, the top is not.** The tile's whole sign-off run ends in SIGNOFF PASS
-(run tile-hold16, repeated on its current GDS). The top is rebuilt with a corrected synthesis mapping and a
-row-by-row result gather, detail-routed and streamed to GDS with the tiles on their sites (run top-remap).
-Its ECO stage crashed in detailed routing, so the whole sign-off run of the top was made on the
-detail-routed database without the ECO, in a scratch folder. There the bench passes on both netlists, and
-equivalence, crossings, LVS, DRC, power, grid, placement and macros pass. It misses setup by 55.3 ps at SS on
-seven endpoints and hold by 9.1 ps at FF, leaves 1,150 slew violations and one router violation at the
-abutting 256x32 SRAMs, and its static IR drop is 4.0% against the top's 2% share. `signoff/pending` lists
-every open item with its figure.
+(run tile-hold16, made again on the current RTL). The top is built by make from synthesis through its ECO to
+GDS, and its whole sign-off run ends in SIGNOFF OPEN with 26 checks passed (run top-grid), among them the
+bench on both netlists, equivalence, rtl, crossings, LVS, DRC, static IR drop (1.77%), mutants and coverage.
+Three checks stay open: setup misses by 27.8 ps at SS on 47 endpoints of the query broadcast into tile 3,
+435 pins exceed the slew limit at SS, and 22 clock pins behind the fabric's stage clock gate read up to
+69.8 ps of slew at TT against 60. Flat timing misses setup by 156.3 ps at SS and hold by 10.3 ps at FF.
+`signoff/pending` lists every open item with its figure.
 
 **RTL freeze.** The RTL is frozen from the row-by-row result gather on (the last change, called for by the
 top's global-route timing in run top-remap: -798.4 ps with the sixteen lanes merged as one chain, -197.4 ps
 after the change). From here an RTL change needs a reason from a report, a review row or a failing test,
-named in its commit.
+named in its commit. Two have followed: the gather rewritten with constant selects, which Icarus needs for
+the four-state reset check, and the divider's one-bit stages as packed vectors, which the rtl check needs
+to pair their registers by name (run top-grid).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS, extracted), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top, detail-routed, without the ECO (sign-off): setup -55.3 ps at SS, hold -9.1 ps at FF; flat timing -114.4 ps and -19.5 ps | top-remap |
+| | | top, after the ECO (sign-off): setup -27.8 ps at SS, hold +12.0 ps at FF; flat timing -156.3 ps and -10.3 ps | top-grid |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 16 x 31,276 (routed tile) + 40,459 (routed top) = 540,875, 16% over; 459,483 logic cells without taps and fill (sign-off) | tile-hold16, top-remap |
+| Cells | about 467,000 placed | 16 x 31,276 (routed tile) + 52,041 (routed top) = 552,457, 18% over; 459,470 logic cells without taps and fill (sign-off) | tile-hold16, top-grid |
 | Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | clear, tile 15 ends 3.3 um west of it | floorplan check |
-| SLVT share | at most 35% of cells | tile 0.4%, top 0.8%, whole design 0.45% (2,426 of 540,875) | `make check-vt-mix`, top-remap |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.2%, whole design 0.40% (2,195 of 552,457) | `make check-vt-mix`, top-grid |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 4.03% VDD, 3.80% VSS (sign-off, over) | tile-hold16, top-remap |
-| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; early sign-off passes on the synthesized and placed top | CI, top-place |
-| Power | | tile 17.0 mW on the workload (sign-off); top 383.0 mW with its 16 tiles and the SRAMs, estimate (sign-off without the ECO) | tile-hold16, top-remap |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54%, top 1.77% VDD and 1.64% VSS (sign-off); 2.31% over both levels | tile-hold16, top-grid |
+| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | in the SDC by `at_mean_arrival`; met at every corner and mode, port skew within its limit (sign-off) | top-grid |
+| Power | | tile 17.0 mW on the workload (sign-off); top 382.6 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-grid |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
