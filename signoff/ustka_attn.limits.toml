@@ -90,3 +90,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_patch_head_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 187184
