@@ -270,6 +270,24 @@ of 30 in the Ustka-ATTN partition hand-off (Targets). An assertion in the RTL ch
 - Registers that reach all sixteen lanes of a tile's datapath (p, delta and the group controls) are
   replicated with keep attributes, so that no tile flop drives more than 32 sinks.
 
+Query load
+~~~~~~~~~~
+
+In each key frame the sequencer gathers the next pass's queries from cycle 32, one lane a cycle, through the
+permutation and the Q pair. A row then passes two broadcast stages, as a key does: Q1 (one copy per half,
+with the pair select) and Q2 (one copy per tile column and half, placed under the column's inner tile). It
+reaches the tile with its ``q_load``, and the tile takes it into its shadow query. The shadow moves to the
+active query with the pass's first key, whose product already reads the shadow.
+
+- The tile needs the row at its pins at least one cycle before the pass's first key. With Q2, the last
+  lane's row arrives 17 cycles before it, the least seen over the twelve bench runs with a scratch monitor.
+- The assertions ``query_before_keys`` and ``query_once`` in the top check in every bench run that each
+  lane's row arrives before its pass's first key and that no lane takes a second row before that key.
+- Q2 delays only the query load. The key pipeline keeps its 23 cycles and a patch-head its 256 cycles.
+- With Q1 alone, one copy drove ``q_row`` of eight tiles across about 200 um. In run top-grid the last
+  buffer drove 99.6 fF, tile 3's pin saw 591 ps of slew against the limit of 320, and the tile's view was
+  read far outside the slew that it was written for (setup -27.8 ps at sign-off, -156.3 ps in flat timing).
+
 At the ports, the figure L is the number of cycles from the handshake of a doorbell at idle to the
 handshake of the head's first drained row, with ``fab_rd_ready`` held high. It includes the commit, the
 query gather, the 1,024 cycles of the head, the last pass's result schedule and the drain pipeline.
@@ -324,8 +342,9 @@ Counting cycle 0 as the first key's permutation read of a head on buffer b:
   writable from cycle 832.
 - The last K read is in cycle 1,025 and the last V read in cycle 1,041, because the buffer number travels
   with each index (R4). Q, K and V of b are writable from cycle 1,042.
-- A doorbell commits only when b is FREE and the table staging register and the write path are empty, so
-  no waiting sequencer reads a slot before it is written (R5).
+- A doorbell commits only when b is FREE and no table word waits in the staging register. The last word may
+  still be in the write registers at the commit, and it reaches the macro on the next edge, two edges before
+  a sequencer can read the table, so no waiting sequencer reads a slot before it is written (R5).
 
 Load window
 ~~~~~~~~~~~
@@ -379,8 +398,8 @@ tree.
   port accepts a transfer while the logic behind it is in reset (R16). The ring has no handshake, and the
   stations ignore ``ring_shift``, ``ring_capture`` and ``ring_update`` while they are in reset.
 - ``core_rst_n`` must be low for at least 8 ``core_clk`` cycles. The deepest core flops (inside the tiles)
-  see the reset up to six cycles after the boundary register, so a pulse of 8 cycles keeps every core flop
-  in reset at the same time for at least two cycles, and no unit leaves reset while a unit that feeds it has
+  see the reset up to five cycles after the boundary register, so a pulse of 8 cycles keeps every core flop
+  in reset at the same time for at least three cycles, and no unit leaves reset while a unit that feeds it has
   not yet entered it.
 - ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The ring flops are at most two stages from
   the boundary register, which gives the same two cycles of overlap.
@@ -393,7 +412,7 @@ tree.
      - Its own side
      - The other side
    * - ``core_rst_n``
-     - Buffers FREE, run queue empty, heads dropped, written masks clear, drain idle, sticky errors and
+     - Buffers FREE, run queue empty, heads dropped, drain idle, sticky errors and
        ``heads_done`` cleared. The received configuration returns to its defaults until the ring's next
        transfer arrives. SRAM contents are not cleared, and the host must send a table again before the
        first head of each buffer.
@@ -469,9 +488,9 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
     +------------------------------------------------------------+
     |  T0      T1      T2      T3        row 3 (outer), R0        |
     |  T4      T5      T6      T7        row 2 (inner), R0        |
-    |  ---- north logic band: B2 stations, query and result ---- |
+    |  ---- north logic band: B2 and Q2 stations, result ------- |
     W  IO | O0 O1 | Q0 Q1 | T | K0 K1 | V0 V1 | normalizer, seq  |
-    |  ---- south logic band: B2 stations, query and result ---- |
+    |  ---- south logic band: B2 and Q2 stations, result ------- |
     |  T8      T9      T10     T11       row 1 (inner), MX        |
     |  T12  T13  T14  T15  [keep-out]    row 0 (outer), MX        |
     +------------------------------------------------------------+
@@ -517,10 +536,10 @@ keeps its width.
 20 um pair channels, the I/O region and the normalizer and sequencer, the band is well inside 423 um. The K
 and V pairs span x from 161.1 to 272.0 um, centred on the die's middle.
 
-**IR drop.** The limit is 3% of the supply per rail, 18.9 mV at 0.63 V. It is shared between the levels,
-since their drops add: 1% (6.3 mV) inside the tile, from its M6 pins to its cells, and 2% (12.6 mV) for the
-top's grid, from the die's supply to the tile pins and the SRAM pins. The SRAMs are counted at 3 mW each,
-30 mW for ten, 48 mA at 0.63 V, drawn along the spine. The top's share is the larger one because its grid
+**IR drop.** The limit is 3% of the supply per rail. Sign-off solves the drop at the typical corner, 0.70 V,
+where 3% is 21 mV. The limit is shared between the levels, since their drops add: 1% (7 mV) inside the tile,
+from its M6 pins to its cells, and 2% (14 mV) for the top's grid, from the die's supply to the tile pins and
+the SRAM pins. The SRAMs are counted at 3 mW each, 30 mW for ten, about 43 mA, drawn along the spine. The top's share is the larger one because its grid
 carries the current of all sixteen tiles and the SRAMs, while a tile's grid spreads only its own current
 over 68 um from straps above it.
 

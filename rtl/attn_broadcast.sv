@@ -138,7 +138,8 @@ module attn_broadcast
   end
 
   // QUERY BUS
-  // One row a cycle, at most once per lane and pass, so a copy per half is enough.
+  // One row a cycle, at most once per lane and pass. Stage Q1 has one copy per half and stage Q2 one per
+  // tile column and half, as for the keys, so that no query wire crosses more than its own column.
   logic                                   query_valid_q;
   logic                                   query_buf_q;
   logic [LANE_W-1:0]                      query_lane_q;
@@ -158,9 +159,11 @@ module attn_broadcast
     query_scale_q <= query_scale;
   end
 
+  // Stage Q1
   logic [HALVES-1:0][ROW_W-1:0]           qb1_row_q;
   logic [HALVES-1:0][SCALE_W-1:0]         qb1_scale_q;
-  logic [LANES-1:0]                       q_load_q;
+  logic                                   qb1_valid_q;
+  logic [LANE_W-1:0]                      qb1_lane_q;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_qb1
     (* keep *)
@@ -172,10 +175,35 @@ module attn_broadcast
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      qb1_valid_q <= 1'b0;
+    end else begin
+      qb1_valid_q <= query_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    qb1_lane_q <= query_lane_q;
+  end
+
+  // Stage Q2
+  logic [COPIES-1:0][ROW_W-1:0]           qb2_row_q;
+  logic [COPIES-1:0][SCALE_W-1:0]         qb2_scale_q;
+  logic [LANES-1:0]                       q_load_q;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_qb2
+    (* keep *)
+    always_ff @(posedge clk) begin
+      qb2_row_q[c]   <= qb1_row_q[c / COLUMNS];
+      qb2_scale_q[c] <= qb1_scale_q[c / COLUMNS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       q_load_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        q_load_q[l] <= query_valid_q & (query_lane_q == LANE_W'(l));
+        q_load_q[l] <= qb1_valid_q & (qb1_lane_q == LANE_W'(l));
       end
     end
   end
@@ -192,8 +220,8 @@ module attn_broadcast
     assign kv_key[l]        = kb2_key_q[COPY];
     assign kv_value[l]      = vb2_value_q[COPY];
     assign q_load[l]        = q_load_q[l];
-    assign q_row[l]         = qb1_row_q[HALF];
-    assign q_scale[l]       = qb1_scale_q[HALF];
+    assign q_row[l]         = qb2_row_q[COPY];
+    assign q_scale[l]       = qb2_scale_q[COPY];
   end
 
 endmodule

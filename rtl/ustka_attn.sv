@@ -437,6 +437,24 @@ module ustka_attn
   table_port_free: assert property (@(posedge core_clk) disable iff (!checks_on)
     !(u_sequencer.key_table_read & u_sequencer.gather_table_read));
 
+  // A lane's query row must reach its tile at least one cycle before the pass's first key, and the lane
+  // takes no second row before that key. These flags drive nothing else and are removed in synthesis.
+  logic [LANES-1:0] query_waiting;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      query_waiting <= '0;
+    end else begin
+      query_waiting <= (query_waiting | q_load) & ~(kv_valid & kv_pass_first);
+    end
+  end
+
+  query_before_keys: assert property (@(posedge core_clk) disable iff (!checks_on)
+    (kv_valid & kv_pass_first & ~query_waiting) == '0);
+
+  query_once: assert property (@(posedge core_clk) disable iff (!checks_on)
+    (q_load & query_waiting) == '0);
+
   // The gather of pass n + 3 refills a bank two cycles after the last row of pass n has left it.
   bank_free: assert property (@(posedge core_clk) disable iff (!checks_on)
     !(|(u_normalizer.bank_write & u_normalizer.bank_read)));
