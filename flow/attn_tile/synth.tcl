@@ -9,9 +9,13 @@ file mkdir $report_dir
 
 # LIBRARIES
 # Synthesis maps to LVT at the slow corner only. SLVT is left to timing repair in the back end.
+# ABC merges the logic libraries in this order. With the buffer and inverter library first, the merged library
+# lost both classes, and ABC stopped with 'Library with only 2 cell classes cannot be used'. Its merged-library
+# cache in the temp folder ignores the order, so it is turned off.
+libcache -scl -disable
 set libs [list \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]

@@ -11,9 +11,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
+# ABC merges the logic libraries in this order. With the buffer and inverter library first, the merged library
+# lost both classes, and ABC stopped with 'Library with only 2 cell classes cannot be used'. Its merged-library
+# cache in the temp folder ignores the order, so it is turned off.
+libcache -scl -disable
 set libs [list \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
