@@ -7,6 +7,7 @@ TOP_TILE_VIEWS ?= build/attn_tile
 TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach view,slow typical fast,$(TOP_TILE_VIEWS)/attn_tile_$(view).lib)
 TOP_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/ustka_attn/setup.tcl
 TOP_SDC := constraints/ustka_attn.func.sdc constraints/ustka_attn.shift.sdc
+TOP_SCAN_SDC := constraints/ustka_attn.func.scan.sdc
 TOP_RUN := BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=6 flow/lib/run
 TOP_OPENROAD := openroad -no_init -threads 6 -exit
 # Detailed routing takes most of the top's build time, so it has twelve threads; every other stage has six.
@@ -28,11 +29,11 @@ $(TOP)/place.md5: $(TOP)/3_pdn.odb FORCE
 $(TOP)/cts.md5: $(TOP)/4_place.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/cts.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/final.md5: $(TOP)/7_eco.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
 

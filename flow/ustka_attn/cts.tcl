@@ -40,40 +40,79 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 
 # LONG BRANCHES
 # The tree's upper levels can drive a lone register far away: tile_rst_q[12], in the channel north of tile 12,
-# hung on an H-tree buffer 82 um away in the spine band, through 35 fF of wire, and its clock pin read 320 ps of
-# slew at TT after routing, against 60 (run top-remap). The registers that stand more than 70 um from their
-# clock driver get one clock buffer a net, halfway between the driver and their centre. The tiles, clock gates
-# and buffers are left as the builder balanced them.
-set branch_limit 70.0
+# hung on an H-tree buffer 82 um away in the spine band, and its clock pin read 320 ps of slew at TT after
+# routing, against 60 (run top-remap). The tree below the fabric's stage clock gate spreads 128 registers along
+# the spine, and its leaves drove them from 40 to 72 um away: 22 clock pins read up to 69.8 ps at TT (run
+# top-grid). Registers more than 30 um from their clock driver are therefore grouped by place, at most 20 um
+# across, and each group gets a clock buffer of its own, 15 um short of its centre and at least halfway there.
+# The tiles, clock gates and buffers are left as the builder balanced them.
+set branch_limit 30.0
+set group_span 20.0
 set micron [$block getDbUnitsPerMicron]
 set branches 0
+set branch_registers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set pins {}
-  set sum_x 0
-  set sum_y 0
+  set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]
-    if {$distance <= $branch_limit} continue
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    puts [format "cts: %s is %.1f um from its clock driver" [[$iterm getInst] getName] $distance]
+    if {$distance > $branch_limit} {
+      lappend far [list $x $y $iterm]
+    }
   }
-  if {![llength $pins]} continue
-  set count [llength $pins]
-  set location [list [expr {($sum_x / $count + $driver_x) / 2.0 / $micron}] [expr {($sum_y / $count + $driver_y) / 2.0 / $micron}]]
-  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $clock_buffer -location $location \
-    -buffer_name clkbuf_branch_$branches -net_name clknet_branch_$branches
-  puts [format "cts: clkbuf_branch_%d drives %d registers from %.1f %.1f" $branches $count {*}$location]
-  incr branches
+  set groups {}
+  foreach item [lsort -integer -index 0 $far] {
+    lassign $item x y iterm
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {($nx1 - $nx0 + $ny1 - $ny0) <= $group_span * $micron} {
+        lappend members $item
+        lset groups $i [list $nx0 $ny0 $nx1 $ny1 $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y $x $y [list $item]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 4]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $members {
+      lassign $item x y iterm
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $micron}]
+    set share [expr {max(0.5, 1.0 - 15.0 / $distance)}]
+    set location [list [expr {($driver_x + $share * ($centre_x - $driver_x)) / $micron}] \
+      [expr {($driver_y + $share * ($centre_y - $driver_y)) / $micron}]]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $clock_buffer -location $location \
+      -buffer_name clkbuf_branch_$branches -net_name clknet_branch_$branches
+    puts [format "cts: clkbuf_branch_%d drives %d registers of %s, %.1f um from the driver" $branches $count \
+      [$net getName] $distance]
+    incr branches
+    incr branch_registers $count
+  }
 }
-puts "cts: $branches long clock branches buffered"
+puts "cts: $branches long clock branches buffered, $branch_registers registers"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.
@@ -137,6 +176,7 @@ free_scan_enable $scan_enable
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

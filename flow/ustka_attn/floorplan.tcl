@@ -138,6 +138,11 @@ proc dbu_box {box} {
   return [lmap value $box {expr {round($value * $::micron)}}]
 }
 odb::dbBlockage_create $block {*}[dbu_box $keepout]
+
+# The monitor is placed and routed by the chip, so no wire or strap of the partition crosses the keep-out either.
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[dbu_box $keepout]
+}
 foreach lane [array names tile_x] {
   set right [expr {$tile_x($lane) + $tile_width}]
   if {$lane / 4 == 3 && $right > [lindex $keepout 0]} {

@@ -27,12 +27,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
 
 # TIMING
+# From here on the functional mode's exceptions for the scan inputs are read as well. Without them, setup repair
+# chased scan_in[7] into tile 14 at -115 ps, a path that the mode never uses (run top-grid).
 # The port budgets count from the register whose clock arrival is nearest the mean, which the SDC picks when it
 # is read. Read before the wires were estimated, it picked another register, and hold repair then chased 1,358
 # endpoints from -267 ps, so the SDC is read after the estimate.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $func_sdc
+read_constraints [file rootname $func_sdc].scan.sdc
 free_scan_enable $scan_enable
 report_stage 6_groute_before
 
@@ -49,6 +52,9 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+# Hold buffers on long nets break the slew limit (435 pins at SS after run top-grid's ECO), so every round
+# ends with slew and capacitance repair.
+repair_design
 detailed_placement
 save_stage $block_dir/6_groute_repaired.odb
 
@@ -58,6 +64,7 @@ global_route -end_incremental -allow_congestion
 global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints $func_sdc
+read_constraints [file rootname $func_sdc].scan.sdc
 free_scan_enable $scan_enable
 report_stage 6_groute_rerouted
 
@@ -67,6 +74,7 @@ report_stage 6_groute_rerouted
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/reports/6_congestion_second.rpt
 estimate_parasitics -global_routing

@@ -15,7 +15,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The registers that drive an inner tile's inputs, and through it the outer tile of the same column, are set
 # in the logic band right under the tile's pins, in rows from the tile edge outward, and locked there through
 # global placement. Left to the placer, all sixteen lanes' stations gather around the K and V pairs, and their
-# wires to the outer rows then crowd the inner tiles near the middle of the die.
+# wires to the outer rows then crowd the inner tiles near the middle of the die. A station's flop has only QN, so
+# synthesis may leave an inverter between it and the tile pins, and the search passes through inverters too.
 proc tile_drivers {tile} {
   set drivers {}
   foreach iterm [$tile getITerms] {
@@ -24,16 +25,16 @@ proc tile_drivers {tile} {
     lassign [$iterm getAvgXY] found pin_x
     for {set depth 0} {$depth < 4} {incr depth} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 3} break
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
-        if {$found && [llength [[[$inst findITerm QN] getNet] getITerms]] <= 3 && ![dict exists $drivers $inst]} {
+        if {$found && [$inst getPlacementStatus] ne "LOCKED" && ![dict exists $drivers $inst]} {
           dict set drivers $inst $pin_x
         }
         break
       }
-      if {![string match BUF* $master]} break
+      if {![string match BUF* $master] && ![string match INV* $master]} break
       set net [[$inst findITerm A] getNet]
     }
   }
