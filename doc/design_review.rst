@@ -8,6 +8,11 @@ and the testbench run, model test or implementation run that covers it. The test
 ``workload``, ``burst_table``, ``reset_core``, ``reset_ring``, ``reset_both``, ``backpressure``,
 ``extremes``, ``duplicates``, ``reversed``, ``ring_config``, ``latency`` and ``late_start``.
 
+Rows C1 to C5 are from the review of a later change to the architecture, the second query broadcast stage
+Q2 (the Ustka-ATTN specification, Query load), which delays ``q_load``, ``q_row`` and ``q_scale`` at the
+tiles by one cycle. The change was reviewed against the requirements and the plan in the same way. C1 and
+C2 are the faults found, and C3 to C5 record the kinds of case that were worked through without a fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 33 20
@@ -160,8 +165,77 @@ and the testbench run, model test or implementation run that covers it. The test
      - The ring configuration register is reset to its defaults and copied into the held word when a
        transfer starts.
      - ``reset_both`` (defaults checked after power-up, before any ring access)
+   * - C1
+     - The Q2 copies are to stand in the logic band under their column's inner tile, but the placement
+       step that sets such stations (STATIONS in ``flow/ustka_attn/place.tcl``) found none. Synthesis ends
+       every flop's QN on an inverter, so all 404 input pins of tile 4 that top registers drive are driven
+       by an INVx1 on the floorplan database of run top-grid, and the step walked back through buffers
+       only. Its log in run top-grid reads ``stations set by lane 10:0/0 11:0/0 4:0/0 5:0/0 6:0/0 7:0/0
+       8:0/0 9:0/0``, so the B2 stations were left to the global placer, and the Q2 copies would have been
+       too. Passing the inverters alone is not enough, because the three-pin test looked at the QN net,
+       which then always has two pins. On the same database such a walk takes 404 flops per inner tile,
+       the Q1 copies and the ``res_beat`` selects with their nine-pin nets among them.
+     - serious
+     - The step passes inverters as well as buffers and applies the three-pin test to every net on its
+       way back from the tile pin. With Q2 it should set 402 stations under each inner tile (key and marks
+       132, value 128, query row and scale 140, ``q_load`` and the tile reset) and 401 under tile 11, whose
+       ``kv_pass_last`` net also feeds the V delay line. The Q1 copies then reach no tile pin, and the
+       ``q_load`` flops of outer tiles drive no inner tile, so neither is a station. Fixed in the step. A
+       stop of the placement when an inner tile gets no station is not yet in the script.
+     - The placement log of the next top build (stations by lane), then the slew and flat timing of
+       ``q_row`` into tiles 3, 14 and 15
+   * - C2
+     - The specification gives the 17 cycles from the last lane's row to the pass's first key as the least
+       seen over the bench runs, as if the figure could vary with the traffic. It is fixed by the frame.
+       Lane i is gathered in the frame's cycle 32 + i, with key 32 + i, and a query and a key take the same
+       six edges from their issue to the tile input register, so lane i's row arrives 32 - i cycles before
+       the next pass's first key. A start at idle and a late start issue their first key 32 cycles after
+       their first gather issue, which gives the same figures.
+     - minor
+     - Fixed. The specification derives the figure, 17 cycles with 16 to spare, and gives the bench
+       monitor as a check of it.
+     - ``query_before_keys`` in every bench run. A copy of the broadcast with 16 more query stages passes
+       ``workload`` and ``late_start``, and with 17 it fails that assertion.
+   * - C3
+     - Query timing and its readers. Worked cases: a key frame, a start at idle, a late start during the
+       last frame of a head (the prologue), heads back to back on alternate buffers, the last pass of the
+       last head (no gather and no load) and a core reset in mid-gather. The key path, V delay, frames and
+       result schedule are untouched, so the latency stays 23 cycles and a patch-head 256. The normalizer
+       takes the point index, lane, buffer, lane-valid and head-last flags from the sequencer's gather
+       outputs, which did not move, and the index capture and result gather do not read the query bus.
+       No fault found.
+     - none
+     - None needed.
+     - All twelve bench runs pass on the changed RTL (``FIGURE patch_head_cycles 256``). A monitor in a
+       copy of the top saw 32 - i cycles for lane i in every pass of every run, 36 late starts among
+       them. ``reset_core`` with seeds 5, 9 and 15 resets the core while the gather runs, and passes.
+   * - C4
+     - The two assertions. ``query_before_keys`` asks that each lane's tile input register takes
+       ``q_load`` by cycle 4 of the pass's first key, one cycle before the key's own, so the shadow is
+       loaded in cycle 5 and the first product reads it in cycle 6. It can't pass while that product would
+       read a stale row. ``query_once`` also rejects a second load taken in cycle 5, which reaches the
+       shadow only as the swap reads it and is harmless, so it is one cycle stricter than needed. No fault
+       found.
+     - none
+     - None needed.
+     - Every bench run. The copy with 17 more query stages fails ``query_before_keys`` (with assertions off,
+       ``workload`` head 0 then drains wrong rows from point 1), and a copy that loads lane 15 a second time
+       two cycles later fails ``query_once``.
+   * - C5
+     - New registers. The change adds 1,125 top flops (Q2 row and scale, 8 copies of 140 bits, and the Q1
+       valid and lane) and, with the inverter behind each Q2 bit, about 1,120 inverters, some 2,250 cells
+       and 460 um2 by estimate. The synthesized top grows from 26,046 to about 28,300 cells against the
+       size check's 57,000 (it had passed the hand-off's estimate of 19,000 before the change), and the
+       whole design from 459,470 to about 461,700 logic cells against about 467,000. Each Q2 bit drives two tile pins and each Q1 bit four Q2 flops, and no tile flop changes,
+       so the rule of 32 sinks per tile flop is unaffected. ``qb1_valid_q`` and ``q_load_q`` take the core
+       reset like the other valid flops, and the data copies take none, as in Q1. Every new flop is swapped
+       to SDFH at the floorplan and stitched into a core chain at placement. No fault found.
+     - none
+     - None needed.
+     - Estimate from the RTL and the synthesized netlist of run top-grid. The next top build's size, rtl,
+       gatesim and scan shift checks.
 
-The review also checked these and found them closing by estimate: the die outline and keep-out, the
+The first review also checked these and found them closing by estimate: the die outline and keep-out, the
 channels, the SRAM band, pin counts and tracks on the tile edge, the west edge and M7, tile area at 58%,
 the fixed latency, the K macro to B1 and broadcast stages, the accumulator loop (40 to 130 ps of margin),
 the port budgets, the normalizer rate, the number widths and the IR-drop split.

@@ -279,8 +279,11 @@ with the pair select) and Q2 (one copy per tile column and half, placed under th
 reaches the tile with its ``q_load``, and the tile takes it into its shadow query. The shadow moves to the
 active query with the pass's first key, whose product already reads the shadow.
 
-- The tile needs the row at its pins at least one cycle before the pass's first key. With Q2, the last
-  lane's row arrives 17 cycles before it, the least seen over the twelve bench runs with a scratch monitor.
+- The tile needs the row at its pins at least one cycle before the pass's first key. Lane i is gathered in
+  cycle 32 + i of the frame, and a query and a key take the same six edges from their issue to the tile's
+  input register, so lane i's row arrives 32 - i cycles before the next pass's first key, and lane 15's 17
+  cycles before it. A start at idle or a late start issues its first key 32 cycles after its first gather,
+  which gives the same figures. A scratch monitor over the twelve bench runs saw exactly these figures.
 - The assertions ``query_before_keys`` and ``query_once`` in the top check in every bench run that each
   lane's row arrives before its pass's first key and that no lane takes a second row before that key.
 - Q2 delays only the query load. The key pipeline keeps its 23 cycles and a patch-head its 256 cycles.

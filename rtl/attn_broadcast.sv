@@ -139,7 +139,7 @@ module attn_broadcast
 
   // QUERY BUS
   // One row a cycle, at most once per lane and pass. Stage Q1 has one copy per half and stage Q2 one per
-  // tile column and half, as for the keys, so that no query wire crosses more than its own column.
+  // tile column and half, as for the keys, so that each Q2 bit drives only the two tiles of its column.
   logic                                   query_valid_q;
   logic                                   query_buf_q;
   logic [LANE_W-1:0]                      query_lane_q;
