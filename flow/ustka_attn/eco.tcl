@@ -70,10 +70,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
-# Flat timing read hold into the tiles 19.5 ps short at FF where the tiles' views gave the top +10 ps (run
-# top-remap), so the ECO repairs hold with 30 ps of margin.
-set eco_hold_margin 30
-repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_vt_swap
+repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+
+# Hold buffers on long nets left 435 pins over the slew limit at SS, worst 591.6 ps at a hold buffer's input
+# (run top-grid), so slew and capacitance are repaired again after hold.
+repair_design
 
 # LEGALIZATION
 # Cells that the repair left as they were are locked while the new and resized ones are legalized. Left free,
@@ -118,8 +119,11 @@ global_connect
 # ROUTE
 # The incremental global route has given the changed nets new guides, and every other net keeps its own. With
 # only the changed nets' wires taken up, the ECO's detailed route reported broken connectivity on 5,324 nets and
-# crashed after 22 minutes (run top-remap), so every signal wire is taken up and the whole top is routed again
-# from the guides. A round that changed no net and inherits no violation keeps the routed wires.
+# crashed after 22 minutes (run top-remap). On run top-grid's routed top, with the old fill kept in place and the
+# wires of 3,452 changed and neighbouring nets taken up, its first pass read 387,518 violations at a tenth of the
+# die, where the same router on the untouched database read 29 and the full route 3,422. Every signal wire is
+# therefore taken up and the whole top is routed again from the guides. A round that changed no net and inherits
+# no violation keeps the routed wires.
 if {![string is integer -strict $route_violations]} {
   error "the route stage's violation count is unknown"
 }
@@ -136,10 +140,12 @@ if {$touched == 0 && $route_violations == 0} {
     }
   }
   puts "eco: wires of $destroyed nets taken up"
+  set started [clock seconds]
   detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
     error "the ECO's detailed route gave no violation count"
   }
+  puts [format "eco: detailed route took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
 }
 # The database is kept whatever the count, and sign-off's routing check judges it.
 puts "eco: detailed route left $violations violations"
