@@ -18,7 +18,7 @@ XCHECK_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
   $(wildcard tb/models/*.v)
 
 .PHONY: checks checks-signoff check-tile-fanout-synth check-tile-fanout check-vt-mix check-reset-xcheck check-scan-tile \
-        check-scan-top check-ir-split check-floorplan check-flat-timing
+        check-scan-top check-ir-split check-floorplan check-flat-timing check-flat-compare report-cells
 
 # Each check stands alone and runs on what is built. None of them starts a flow stage.
 check-tile-fanout-synth:
@@ -69,13 +69,31 @@ check-flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) scripts/flat_timing.sh
 
+# The ten worst flat paths of each mode and corner beside the sign-off figures of the same endpoints, which
+# come from the whole sign-off runs of both levels.
+FLAT_COMPARE_CORNERS := ss:SS tt:TT ff:FF
+check-flat-compare:
+	@status=0; for mode in func shift; do for pair in $(FLAT_COMPARE_CORNERS); do \
+	  echo "== $$mode $${pair%%:*}"; \
+	  tclsh scripts/flat_compare.tcl $(CHECK_DIR)/flat_timing/$$mode.$${pair%%:*}.log \
+	    build/signoff/ustka_attn/timing/$$mode/$${pair##*:}/sta.tsv \
+	    build/signoff/attn_tile/timing/$$mode/$${pair##*:}/sta.tsv || status=1; \
+	done; done; exit $$status
+
+# CELLS BY CLASS
+# A report, not a check: placed cells of both final databases by class, and the buffers by purpose.
+report-cells:
+	@mkdir -p $(CHECK_DIR)
+	CELL_ODB=$(CHECK_TOP)/8_final.odb CELL_TILE_ODB=$(CHECK_TILE)/8_final.odb CELL_REPORT=$(CHECK_DIR)/cell_classes.txt \
+	  $(CHECK_OPENROAD) scripts/cell_classes.tcl
+
 # SIGN-OFF
 # make signoff runs these once both levels are built and signed off, on the final databases and views. Every
 # check runs, and the target fails if any of them failed. The top's scan check runs the tile's first.
 SIGNOFF_TILE_DB ?= $(CHECK_TILE)/8_final.odb
 SIGNOFF_TOP_DB ?= $(CHECK_TOP)/8_final.odb
 SIGNOFF_CHECKS := check-tile-fanout check-vt-mix check-reset-xcheck check-scan-top check-ir-split check-flat-timing \
-  check-floorplan
+  check-flat-compare check-floorplan
 
 checks-signoff:
 	@failed=""; \

@@ -314,8 +314,8 @@ foreach {check side} {setup max hold min} {
     }
   }
 }
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 
 # CLOCK-PIN SLEW
 # The SDC sets no slew limit on clock paths, so the item does not apply. Once one is set, this session fails
