@@ -15,6 +15,7 @@ ifneq ($(wildcard flow/ustka_attn/block.mk),)
 include flow/ustka_attn/block.mk
 endif
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Both levels from RTL to GDS and their whole sign-off runs, then the project's own checks on the final databases.
 signoff: tile-signoff

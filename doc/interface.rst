@@ -120,7 +120,10 @@ the ring ports at 2.0 ns and ``done`` at 420 ps.
 Fabric write port
 -----------------
 
-The port takes beats in order. A beat that is held holds every later beat behind it.
+The port takes beats in order. A beat that is held holds every later beat behind it, whatever its buffer.
+A held beat waits in the port's two registers (the boundary register and the skid buffer), so while it is
+held the port takes at most one more beat behind it. ``fab_wr_ready`` is high again from the edge that
+takes the held beat.
 
 .. list-table:: Address map, ``fab_wr_addr = {target, buffer, row}``
    :header-rows: 1
@@ -185,7 +188,7 @@ Heads drain in doorbell order. Once a head's last row is written to its output b
 its 256 rows in point order, point 0 first. This is the order in which the host loaded the Q, K and V rows
 (the arrival order), whatever the table's permutation. ``fab_rd_last`` marks point 255, and ``done`` pulses
 for one cycle in the cycle after that row's handshake. Rows are not repeated, and a row that the host does
-not take stays on the port.
+not take stays on the port. ``fab_rd_ready`` may change in any cycle.
 
 A point that no slot of the head names is sent as a zero row and sets ``table_error``.
 
@@ -254,6 +257,10 @@ head start, so a change takes effect at the next head start. ``error_clear`` too
 errors clear then and stay 0 while heads start with it set. Until the core receives its first word after a
 core reset, it uses the reset values above.
 
+The core samples ``order_check_en`` one cycle before ``table_check_en`` and ``error_clear``. A word that
+the core receives between the two samples applies its table check and error clear to the starting head,
+and its order check only from the next head.
+
 .. list-table:: Status word (core side, reset values 0)
    :header-rows: 1
    :widths: 12 24 64
@@ -275,7 +282,8 @@ core reset, it uses the reset values above.
      - A head is running: from the start of its key stream to the write of its last output row
    * - 5:4
      - ``committed``
-     - Bit 4 + b: buffer b is committed or running (its input side is not free)
+     - Bit 4 + b: buffer b is committed or running (its input side is not free), from the commit of its
+       doorbell until the head's last V read
    * - 15:6
      -
      - 0
@@ -297,23 +305,42 @@ Where requests meet
      - Outcome
    * - Q, K or V beat to a buffer that is committed, or running before its last V read
      - Held (``fab_wr_ready`` low) until Q, K and V of that buffer are released, then taken. Never dropped.
-   * - Table beat to a buffer whose table is still in use
-     - Held until the table is released after its last read in pass 0 of patch 3.
+   * - Table beat to a buffer that is committed, or running before its last table read
+     - Held until the table is released after its last read in pass 0 of patch 3, then taken. A table beat
+       behind a held Q, K or V beat waits behind it, so the table's early window serves only table beats
+       that the host sends ahead of the buffer's Q, K and V beats.
    * - Table beat while the staging register still holds words
      - Held at the decode until the staging register is empty, so the decode takes at most one table beat
        in any four consecutive cycles. The port takes beats up to two ahead of the decode (boundary register
        and skid buffer), so a burst of table beats shows up to three handshakes in consecutive cycles and
-       then one every four cycles. Q, K and V beats are not held by the staging register.
+       then one every four cycles. The staging register serves both buffers, so a table beat for either
+       buffer waits. Q, K and V beats are not held by the staging register and are written while it drains.
    * - Descriptor to a buffer that is not free, or while table words are staged or a write is in flight
      - Taken into the port's registers (up to two beats ahead of the decode) and held at the decode until
        the buffer is free and the staging register and write path are empty. Later beats wait behind it,
        with ``fab_wr_ready`` low once the skid buffer is full. The doorbell commits only then, so it never
-       overtakes its own writes and a waiting sequencer never reads an unwritten slot (R5).
+       overtakes its own writes and a waiting sequencer never reads an unwritten slot (R5). Table words of
+       either buffer hold it.
    * - Descriptor when the run queue is full
      - Can't happen. A buffer enters the queue only when it is free, so the two entries hold two different
        buffers.
+   * - Beats for both buffers interleaved
+     - Taken in order. A beat held for one buffer holds the beats for the other behind it, so a beat for
+       the running buffer sent ahead of the free buffer's beats delays them until the running buffer is
+       released.
    * - Two writes to one row, or to one table beat, before the doorbell
      - The later write is kept.
+   * - Doorbell before every Q, K and V row and the table of its head is written, or to a buffer whose
+       table was not sent since a core reset
+     - The head reads whatever the macros hold, and its rows and errors follow from that data. Nothing
+       marks unwritten rows or slots.
+   * - A write and a read of one SRAM macro in one cycle
+     - Can't happen. Each macro has one writer and one reader, and the buffer states keep them to different
+       cycles. The fabric writes Q, K, V and the table of b only while no head of b reads them, the
+       normalizer writes the output rows of b only between its head's start and its last row, and the drain
+       reads them only after that. The key reads and the query gather read a table in frames of different
+       passes. An assertion on every macro checks this in every simulation. Were it broken, the write would
+       take the port and the read would be lost.
    * - Two slots naming one point (R10)
      - Both rows are computed and the later slot's row is kept. The point that no slot names drains as a
        zero row and sets ``table_error`` (when enabled). Rows of every other point are exact.
@@ -324,25 +351,48 @@ Where requests meet
        waits until that buffer's earlier head has released it.
    * - Head whose output buffer still holds undrained rows
      - The head waits for the drain before it starts (R2). Only this stalls the unit between heads.
+   * - ``fab_rd_ready`` low for any number of cycles (drain backpressure)
+     - The row stays on the port and the drain waits behind it. The running head goes on, because its rows
+       go to its output buffer. A head on the other buffer may start and complete, and then waits in the
+       drain queue. The next head on the buffer being drained waits for the drain (R2).
    * - Held-off write while the drain waits for the host (R18)
      - The host must serve the drain port independently of any held-off write, and must never make
        ``fab_rd_ready`` wait for ``fab_wr_ready``. A committed head can be waiting for its output buffer
        to drain, and the write is then held until it has.
    * - Ring update during a head
-     - The running head keeps the configuration that it sampled at its start.
+     - The running head keeps the configuration that it sampled at its start. A word that reaches the core
+       in the cycle of a head start may split between two heads, as given under Control ring.
    * - ``ring_capture`` with ``ring_shift`` or ``ring_update`` in the same cycle
      - Capture wins over shift. Update takes ``cfg`` as it was before the capture.
    * - Ring access in the first cycle after ``ring_rst_n`` rises (R15)
      - Executed. The reset is registered in the same boundary stage as the ring commands.
+   * - Ring command while ``ring_rst_n`` is low, or in the cycle in which it falls
+     - Ignored. A command is executed exactly when ``ring_rst_n`` is high in the cycle in which it is
+       applied. A shift, capture or update in progress is cut off there, the chain is cleared, the ring
+       configuration register returns to its defaults, and ``ring_out`` is 0 from the edge after the one
+       that samples ``ring_rst_n`` low.
    * - Fabric access during core reset
      - Not taken: ``fab_wr_ready`` and ``fab_rd_valid`` are low from the first edge that samples
        ``core_rst_n`` low. A beat held valid through the reset is taken exactly once after it.
+   * - Core reset with write beats in flight
+     - A beat whose handshake falls on the edge that samples ``core_rst_n`` low is still taken. Of the beats
+       taken up to that edge, those still in the port's registers (held, or taken on that edge) are
+       dropped, a staged table beat may be written in part, and the rest are written. Every committed head
+       is dropped.
+   * - Core reset in mid-head or mid-drain
+     - The running head and the heads waiting to drain are dropped. A row on the drain port is still taken
+       if ``fab_rd_ready`` is high on the edge that samples ``core_rst_n`` low, and is withdrawn otherwise.
+       No later row of those heads is sent. ``done`` pulses only for a last row taken on or before that
+       edge. The output buffers keep their contents and are free after the reset.
    * - Fabric access in the first cycle after ``core_rst_n`` rises
      - Held, not lost. ``fab_wr_ready`` rises no earlier than the edge on which the write path leaves reset
        and no later than 8 cycles after ``core_rst_n`` rises.
    * - Ring access during core reset, or fabric access during ring reset
      - Served as usual. The other domain's words are the ones last received until the reset side sends
        again.
+   * - Reset of one domain during a transfer of the configuration or status word
+     - The other side never captures a mix of two words, because the held words are not reset (R17). The
+       word in flight may be sent once more, and both sides agree again within one round trip (R14).
 
 Load window
 -----------
