@@ -317,9 +317,11 @@ Where requests meet
        buffer waits. Q, K and V beats are not held by the staging register and are written while it drains.
    * - Descriptor to a buffer that is not free, or while table words are staged or a write is in flight
      - Taken into the port's registers (up to two beats ahead of the decode) and held at the decode until
-       the buffer is free and the staging register and write path are empty. Later beats wait behind it,
-       with ``fab_wr_ready`` low once the skid buffer is full. The doorbell commits only then, so it never
-       overtakes its own writes and a waiting sequencer never reads an unwritten slot (R5). Table words of
+       the buffer is free and no table word waits in the staging register. The last word may still be in
+       the write registers, and it reaches the macro on the next edge, two edges before a sequencer can read
+       the table. Later beats wait behind it, with ``fab_wr_ready`` low once the skid buffer is full. The
+       doorbell commits only then, so it never overtakes its own writes and a waiting sequencer never reads
+       an unwritten slot (R5). Table words of
        either buffer hold it.
    * - Descriptor when the run queue is full
      - Can't happen. A buffer enters the queue only when it is free, so the two entries hold two different
