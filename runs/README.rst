@@ -64,7 +64,7 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 4,080.4 (sign-off)
    * - tile-hold16
      - attn_tile
-     - hand-off views, whole sign-off run, SIGNOFF PASS
+     - hand-off views, whole sign-off run, SIGNOFF PASS (made again with the die area goal, 27 checks)
      - +55.8 (sign-off)
      - 0
      - +10.3 (sign-off)
@@ -116,3 +116,12 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 1
      - see runs/top-remap
+   * - top-query
+     - ustka_attn
+     - second repair round of global routing, stopped (tile clock nets)
+     - -350.4 (global route, after the full reroute)
+     - -592.3
+     - -183.8 (global route)
+     - 0
+     - not routed
+     - see runs/top-query
