@@ -546,6 +546,19 @@ the SRAM pins. The SRAMs are counted at 3 mW each, 30 mW for ten, about 43 mA, d
 carries the current of all sixteen tiles and the SRAMs, while a tile's grid spreads only its own current
 over 68 um from straps above it.
 
+**Hold margins.** The flow repairs hold beyond the SDC's 8 ps of uncertainty by a margin that covers what
+the flow's own timing and the tile's views miss against sign-off and flat timing:
+
+- The tile repairs to 16 ps. With 8 ps the tile's sign-off read +4.5 ps at FF (run tile-main), and with 16 ps
+  +10.3 ps, where the flow's extraction read +8.3 ps (run tile-hold16), so the flow reads hold 2 ps short of
+  sign-off. Flat timing of run top-grid read hold inside the tiles within 1.2 ps of the tile's sign-off on
+  every lane whose clock pin stands within 42 um of its driver (lanes 4 to 10 and 14). The outer lanes read
+  up to 22.9 ps worse, which is the top's clock feed and not a tile margin (runs/top-query).
+- The top repairs to 12 ps. On the same lanes, flat timing read hold into the tiles at most 11.3 ps worse than
+  the tiles' views (run top-grid), because the views are written at 0 ps of clock and data slew. The ECO of
+  run top-grid repaired to 30 ps, which added 11,713 hold buffers and did not cover the outer lanes either
+  (33.1 ps), so it repairs to the same 12 ps.
+
 **Top grid.** Each rail has a 16 um bump every 50 um in both directions, the two rails offset by 25 um.
 The straps are:
 

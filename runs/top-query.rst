@@ -166,6 +166,33 @@ Trials on this build's placed top, judged at the tree and at the first global ro
      - without ``-repair_clock_nets``
      - hold repair after the tree stopped at the buffer limit (RSZ-0060, 10,533 buffers)
 
+Two more trials took the tiles off the macro tree and fed each from a register tree net, through a buffer
+4 um outside its pin and a second one halfway where the net's driver stood more than 50 um away, and removed
+the 20 buffers left driving nothing. The net was chosen by its arrival against the target, which is the
+arrival at the tile's stations less the tile's insertion (169.3 ps at SS, the mean of its view's clock tree
+arcs). Arrivals at SS on placement wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Choice of net
+     - Tile pins (ps)
+     - Targets (ps)
+   * - J
+     - arrival nearest the target less 20 ps, one ps weighed as one um
+     - 512 to 596
+     - 415 to 445
+   * - K
+     - arrival plus an estimate of the feed's delay (30 ps, 35 more for a second buffer, 0.35 ps/um)
+     - 489 to 559
+     - 435 to 465
+
+In K the feeds came from nets at 286 to 381 ps, and the wires of 100 to 190 um from those nets to the far
+tiles added about 200 ps. Setup and hold both read 0 after the tree stage's repair. Global routing with 20% of
+the nets routed as critical (trial H, on the build's tree) read hold -74.1 ps at FF on its first estimate,
+against -21.7 ps for the build.
+
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than
 about 40 um apart, and their latency set to the register tree's arrival less the tile's insertion, so that
@@ -186,8 +213,9 @@ and of the cells beside the 855 new, moved or resized ones (3,452 nets) was trie
   route of the ECO in run top-grid read 3,422.
 
 The cause of the violations was not found, so the ECO keeps the full reroute as its fallback, with these
-figures in the script. The ECO now repairs hold to the flow's 10 ps margin, since the 30 ps of run top-grid
-had added 11,713 of the top's 18,366 hold buffers and served no sign-off check.
+figures in the script. The ECO now repairs hold to the flow's margin (10 ps in this build, 12 ps since, as
+the specification derives it under Hold margins), since the 30 ps of run top-grid had added 11,713 of the
+top's 18,366 hold buffers and served no sign-off check.
 
 Cells
 -----
@@ -249,4 +277,4 @@ Not done
 --------
 
 Detailed route, ECO, final database, sign-off, flat timing and the own checks of this build; clock-pin slew
-after routing; trials G and H below.
+after routing.

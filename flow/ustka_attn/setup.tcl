@@ -67,9 +67,9 @@ set clock_layers M4-M7
 set layer_adjustment 0.10
 
 # REPAIR
-# The SRAM inputs need about 50 ps of hold at every corner, and flat timing reads the tile boundary a few ps
-# worse than the tile's views, so the top repairs hold with a margin.
-set hold_margin 10
+# Flat timing read hold into the tiles at most 11.3 ps worse than the tiles' views on the lanes whose clock the
+# top delivers cleanly (run top-grid), so the top repairs hold with 12 ps of margin.
+set hold_margin 12
 set slvt_limit 35
 
 # TARGETS

@@ -75,7 +75,7 @@ Cells by class (`make report-cells` on the final databases of runs tile-hold16 a
 | fill and decap | 30,554 | 176,132 | 664,996 | |
 
 The logic is 1.6% under the plan and the excess is buffers. 11,713 of the top's hold buffers came from the
-30 ps margin of that run's ECO, which now repairs to 10 ps.
+30 ps margin of that run's ECO, which now repairs to the flow's 12 ps (the specification, Hold margins).
 
 ## Layout of the repository
 
