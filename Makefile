@@ -15,12 +15,15 @@ ifneq ($(wildcard flow/ustka_attn/block.mk),)
 include flow/ustka_attn/block.mk
 endif
 include scripts/checks.mk
+include formal/Makefile.inc
 include flow/handoff.mk
 
-# Both levels from RTL to GDS and their whole sign-off runs, then the project's own checks on the final databases.
+# Both levels from RTL to GDS and their whole sign-off runs, then the project's own checks on the final databases and the
+# equivalence proofs of the surviving mutants.
 signoff: tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) checks-signoff
+	$(MAKE) formal
 
 # CI
 # Model, bench and coverage at both levels and mutants over all modules at the top, the tile through global placement with its checks, early sign-off

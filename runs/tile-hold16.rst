@@ -27,11 +27,12 @@ With ``extremes`` added to the tile's runs beside ``workload``, the draw catches
 first head the two Booth rows of the high scale half. Five survivors remain in the whole draw, and each looks
 equivalent at the top's ports:
 
-- The mark-pipeline resets (``reset_n[1]`` to ``reset_n[3]`` stuck at 1, three in control logic) and the lost
+- The mark-pipeline resets (the draw's 90, 93 and 101: the pass-first pipeline, the group-last copies and the
+  pass-last reset copy, three in control logic) and the lost
   ``scale_first`` reset. The broadcast's valid flops are reset two cycles before the tile's reset arrives, so
   no key reaches the tile while stale marks drain, and the next pass rewrites what they touch.
 - Accumulator 2, bit 26 of the shift select inverted. Its two choices differ only at magnitudes of 2^26 and
-  more, and a pass reaches at most 64 x 8,175 x 128 = 66,969,600.
+  more, and a pass reaches at most 64 x 8,170 x 128 = 66,928,640.
 
 For each, a bench build with the mutated tile and a monitor of every top output, over 22 runs (reset_core
 seeds 1 to 16, reset_both seeds 3 to 6, workload and extremes), matched the unmutated build in every cycle.

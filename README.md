@@ -26,6 +26,10 @@ routed tile alone is in `runs/attn_tile.png`.
   clock branches, repairs slew after hold and keeps wires out of the keep-out. The top built with them, run
   top-query, stopped at global route, where the outer tiles' clock nets read hold -183.8 ps at FF. The tiles'
   clock distribution is the open design item (runs/top-query.rst).
+- Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
+  survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
+  the tile's four reset survivors only the marks are proved; that the registers stale marks load are
+  rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
 - Release 1.0 has not been made: no clean rebuild with `make signoff` has been run on the current commit.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
@@ -87,6 +91,7 @@ The logic is 1.6% under the plan and the excess is buffers. 11,713 of the top's 
 | `tests/` | model tests (`tests/model`) and the bench's vectors (`tests/cases`, generated) |
 | `constraints/` | SDC per level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | the Tcl flow: `flow/lib` shared procedures, `flow/attn_tile` and `flow/ustka_attn` per stage, `flow/handoff.mk` |
+| `formal/` | SBY proofs of the surviving mutants and of the top's drive of a tile that they assume |
 | `scripts/` | own checks (fanout, Vt mix, scan shift, four-state reset, IR split, floorplan, flat timing and its comparison), the cell report and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review |
@@ -115,11 +120,12 @@ Other targets:
 | `make tile-slack` | the tile's slack by stage, written to `runs/tile-slack.rst` |
 | `make top` | the top from RTL to GDS, reading the tile's views, with its netlist and SPEF for flat timing |
 | `make top-power-sources` | the supply bumps in `signoff/ustka_attn.toml`, from the top's grid |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, then `make checks-signoff` |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, then `make checks-signoff` and `make formal` |
 | `make checks-signoff` | every own check on both levels' final databases; starts no flow stage |
 | `make check-flat-timing` | flat timing of both levels in sta, func and shift at ss, tt and ff |
 | `make check-flat-compare` | the ten worst flat paths of each mode and corner beside the sign-off figures |
 | `make report-cells` | placed cells by class and buffers by purpose at both levels |
+| `make formal` | the equivalence proofs of the surviving mutants at the top's ports (`make formal-open` for the two that do not close yet) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner) |
 | `make checks` | the project's own checks that apply to what is built |
 
