@@ -191,7 +191,11 @@ arcs). Arrivals at SS on placement wires:
 In K the feeds came from nets at 286 to 381 ps, and the wires of 100 to 190 um from those nets to the far
 tiles added about 200 ps. Setup and hold both read 0 after the tree stage's repair. Global routing with 20% of
 the nets routed as critical (trial H, on the build's tree) read hold -74.1 ps at FF on its first estimate,
-against -21.7 ps for the build.
+against -21.7 ps for the build. Global routing that weighs each layer's resistance (trial G,
+``-resistance_aware``, on the build's tree) read setup -124.1 ps at SS (the normalizer's select, a known
+long path) and hold -7.3 ps at FF (top registers of the sequencer), with no tile among the worst hold paths,
+no overflow, and 1,573,000 um of wire against 1,643,341, in 46 minutes against 34. The flow's global route
+now uses it; the build that follows from it was not finished in this session.
 
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than

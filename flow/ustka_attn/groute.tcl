@@ -24,7 +24,12 @@ foreach line $clocks {
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
+# The router weighs each layer's resistance. Without it, the tiles' clock nets were routed in steps on M2, M3
+# and M6 around the congested logic bands, tile 1's over some 300 um, and the first estimate read setup -562.3
+# ps at SS and hold -21.7 ps at FF; with it, -124.1 ps and -7.3 ps, no tile among the worst hold paths, and 4%
+# less wire, for 46 minutes of routing in place of 34 (run top-query, trial G).
+global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose \
+  -resistance_aware
 
 # TIMING
 # From here on the functional mode's exceptions for the scan inputs are read as well. Without them, setup repair
@@ -61,7 +66,8 @@ save_stage $block_dir/6_groute_repaired.odb
 # The hold buffers crowd the SRAM inputs, where the incremental route could not clear its overflow
 # (GRT-0116), so the design is routed again in full.
 global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 read_constraints $func_sdc
 read_constraints [file rootname $func_sdc].scan.sdc
