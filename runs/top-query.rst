@@ -195,7 +195,7 @@ against -21.7 ps for the build. Global routing that weighs each layer's resistan
 ``-resistance_aware``, on the build's tree) read setup -124.1 ps at SS (the normalizer's select, a known
 long path) and hold -7.3 ps at FF (top registers of the sequencer), with no tile among the worst hold paths,
 no overflow, and 1,573,000 um of wire against 1,643,341, in 46 minutes against 34. The flow's global route
-now uses it; the build that follows from it was not finished in this session.
+now uses it, and the next top build starts from it.
 
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than
@@ -269,8 +269,8 @@ accounts for 11,713 of the hold buffers. The hold cells HB1xp67 to HB4xp67 are b
 don't-use pattern, so hold repair can use only BUFx2, which gives about 12 ps at FF against 31 to 34 ps for
 HB4xp67; freeing them was not tried.
 
-Other runs of this session
---------------------------
+Other runs
+----------
 
 - The tile's whole sign-off run was made again on the same database with the limits that gained the die
   area goal: SIGNOFF PASS, 27 checks, die 6,897.6 um2 against 6,898, setup +55.8 ps, hold +10.3 ps.
