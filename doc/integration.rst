@@ -446,6 +446,10 @@ rebuild gives SIGNOFF PASS at both levels and the project's own checks pass, as 
 hand-off (Hand-off) defines it. Until then the hand-off goes on from the best routed database, and every
 open item stands in ``signoff/pending`` with its figure.
 
+Run top-grid predates the second query broadcast stage of the current RTL, and no top with it has been
+signed off yet (run record top-query). The hand-off views of the top in a build of the current commit
+therefore come from an unsigned layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
