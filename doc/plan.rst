@@ -479,6 +479,13 @@ the clock together. The SRAMs have no internal insertion. Their clock pins are t
 tree is built and then joined to the nearest leaf of the register tree, so that an SRAM is clocked with the
 registers that drive it (R21).
 
+The tiles' clock pins hang on the builder's macro tree, whose last buffers stand in the SRAM band, up to 165
+um from the outer rows' pins. Those nets are the longest clock wires of the top, and their delay depends on
+how global routing takes them past the inner tiles. Routed without regard to layer resistance, tile 1's net
+stepped through M2, M3 and M6 over some 300 um, and the tile was clocked 294 ps after tile 0 at FF (run
+top-query), so global routing weighs each layer's resistance. A tile clock distribution that does not rest on
+the router, with a buffer beside each pin and repeaters in the channels, is the next step.
+
 Floorplan
 ---------
 
