@@ -125,3 +125,12 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - not routed
      - see runs/top-query
+   * - top-resist
+     - ustka_attn
+     - second repair round of global routing (resistance-aware global route), not finished
+     - -46.9 (global route, after the full reroute)
+     - -53.5
+     - 0.0 (global route)
+     - 0
+     - not routed
+     - see runs/top-query

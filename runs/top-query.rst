@@ -195,7 +195,38 @@ against -21.7 ps for the build. Global routing that weighs each layer's resistan
 ``-resistance_aware``, on the build's tree) read setup -124.1 ps at SS (the normalizer's select, a known
 long path) and hold -7.3 ps at FF (top registers of the sequencer), with no tile among the worst hold paths,
 no overflow, and 1,573,000 um of wire against 1,643,341, in 46 minutes against 34. The flow's global route
-now uses it, and the next top build starts from it.
+now uses it.
+
+The build that followed, from the same RTL with the resistance-aware global route and the top's hold margin
+of 12 ps, reached the second repair round of global routing before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - clock tree
+     - -12.3
+     - 0.0
+     - only ``scan_in[7]`` into tile 14; 4,825 hold buffers by the log
+   * - global route, first estimate
+     - -148.0
+     - -9.0
+     - 45.6 minutes, no overflow
+   * - after the first repair round
+     - +9.0
+     - +12.0
+     - 230 hold buffers and 14 slew buffers by the log
+   * - after the full reroute
+     - -46.9
+     - 0.0
+     - 43.1 minutes, no overflow; the worst path is a K/V B1 to B2 net (``kb1_key_q[125]`` to
+       ``kv_key[509]``), the next -3.8 ps
+
+Against this build's -350.4 ps and -183.8 ps at the same point, the tiles' clock nets no longer set hold.
+Its detailed route, ECO and sign-off were not reached before the record.
 
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than

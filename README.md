@@ -24,8 +24,9 @@ routed tile alone is in `runs/attn_tile.png`.
   by 10.3 ps at FF.
 - Since then the query broadcast has a second stage (an RTL change, reviewed), and the flow buffers long
   clock branches, repairs slew after hold and keeps wires out of the keep-out. The top built with them, run
-  top-query, stopped at global route, where the outer tiles' clock nets read hold -183.8 ps at FF. The tiles'
-  clock distribution is the open design item (runs/top-query.rst).
+  top-query, stopped at global route, where the outer tiles' clock nets read hold -183.8 ps at FF. With a
+  global route that weighs layer resistance, the next build read setup -46.9 ps at SS and hold 0.0 ps at FF
+  after the full reroute (run top-resist, not finished through detailed routing; runs/top-query.rst).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
