@@ -127,9 +127,9 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - see runs/top-query
    * - top-resist
      - ustka_attn
-     - second repair round of global routing (resistance-aware global route), not finished
-     - -46.9 (global route, after the full reroute)
-     - -53.5
+     - global route (resistance-aware), detailed route started
+     - 0.0 (global route, end of stage; -46.9 after the full reroute)
+     - 0
      - 0.0 (global route)
      - 0
      - not routed

@@ -198,7 +198,7 @@ no overflow, and 1,573,000 um of wire against 1,643,341, in 46 minutes against 3
 now uses it.
 
 The build that followed, from the same RTL with the resistance-aware global route and the top's hold margin
-of 12 ps, reached the second repair round of global routing before this record was written:
+of 12 ps, went through global routing:
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +224,14 @@ of 12 ps, reached the second repair round of global routing before this record w
      - 0.0
      - 43.1 minutes, no overflow; the worst path is a K/V B1 to B2 net (``kb1_key_q[125]`` to
        ``kv_key[509]``), the next -3.8 ps
+   * - global route, end of stage
+     - 0.0
+     - 0.0
+     - after the second repair round; 110 minutes for the stage
 
-Against this build's -350.4 ps and -183.8 ps at the same point, the tiles' clock nets no longer set hold.
-Its detailed route, ECO and sign-off were not reached before the record.
+Against this build's -350.4 ps and -183.8 ps at the same point, the tiles' clock nets no longer set hold, and
+the stage ended with setup and hold met at SS and FF on global-route wires. Its detailed route was running
+when this record was written, and its ECO and sign-off were not reached.
 
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than
