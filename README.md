@@ -26,7 +26,8 @@ routed tile alone is in `runs/attn_tile.png`.
   clock branches, repairs slew after hold and keeps wires out of the keep-out. The top built with them, run
   top-query, stopped at global route, where the outer tiles' clock nets read hold -183.8 ps at FF. With a
   global route that weighs layer resistance, the next build read setup -46.9 ps at SS and hold 0.0 ps at FF
-  after the full reroute (run top-resist, not finished through detailed routing; runs/top-query.rst).
+  after the full reroute and met both at the end of global routing (run top-resist, not yet through detailed
+  routing, ECO and sign-off; runs/top-query.rst).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
