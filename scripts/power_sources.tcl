@@ -14,40 +14,76 @@ set bump 16.0
 set first {VDD 25.0 VSS 50.0}
 
 # M9 STRAPS
-proc strap_centers {net_name} {
-  set centers {}
+# Each strap as its centre line and its extent, since straps end at the keep-out.
+proc strap_boxes {net_name} {
+  set boxes {}
   set net [[ord::get_db_block] findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend centers [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}]
+      lappend boxes [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] \
+        [expr {double([$box yMin]) / $::micron}] [expr {double([$box yMax]) / $::micron}]]
     }
   }
-  return [lsort -real -unique $centers]
+  return [lsort -real -index 0 $boxes]
+}
+
+# KEEP-OUT
+# The floorplan obstructs M9 over the keep-out, and no bump stands there.
+set keepouts {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M9"} continue
+  lappend keepouts [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+}
+if {![llength $keepouts]} {
+  error "the floorplan has no M9 obstruction over the keep-out"
+}
+proc in_keepout {x y half} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set lines {}
 foreach net {VDD VSS} {
-  set straps [strap_centers $net]
+  set straps [strap_boxes $net]
   if {![llength $straps]} {
     error "$net has no M9 straps"
   }
   set points {}
+  set skipped 0
   for {set y [dict get $first $net]} {$y + $bump / 2 <= $die_height} {set y [expr {$y + $pitch}]} {
     for {set x [dict get $first $net]} {$x + $bump / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
+      if {[in_keepout $x $y [expr {$bump / 2}]]} {
+        incr skipped
+        continue
+      }
       set fed 0
       foreach strap $straps {
-        if {abs($strap - $x) > $bump / 2} continue
+        lassign $strap center y0 y1
+        if {abs($center - $x) > $bump / 2} continue
         foreach along {-6 0 6} {
-          lappend points [format {["M9", %.2f, %g]} $strap [expr {$y + $along}]]
+          set point_y [expr {$y + $along}]
+          if {$point_y < $y0 || $point_y > $y1} continue
+          set point [format {["M9", %.2f, %g]} $center $point_y]
+          if {$point ni $points} {
+            lappend points $point
+          }
+          incr fed
         }
-        incr fed
       }
       if {!$fed} {
         error "the $net bump at $x $y lies over no $net strap"
       }
     }
   }
+  puts "power_sources: $net $skipped bumps over the keep-out left out"
   lappend lines "$net = \["
   for {set i 0} {$i < [llength $points]} {incr i 4} {
     lappend lines "  [join [lrange $points $i [expr {$i + 3}]] {, }],"
