@@ -2,6 +2,25 @@ source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 source flow/ustka_attn/scan.tcl
 
+# The clock port that reaches a flop on a built tree. The flow's walk stops after 20 cells, which serves before the
+# tree; on run top-resist's final database a fabric register is 21 cells from core_clk (20 buffers, 11 of them
+# the tree's delay buffers, and a clock gate), so the check walks up to 200.
+proc routed_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set gate [$driver getInst]
+    set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+    if {[$gate findITerm $input] eq "NULL"} break
+    set net [[$gate findITerm $input] getNet]
+  }
+  error "check_floorplan: no clock port found for [$inst getName]"
+}
+
 set top_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$block_dir/4_place.odb"}]
 set tile_odb [expr {[info exists ::env(CHECK_TILE_ODB)] ? $::env(CHECK_TILE_ODB) : "build/attn_tile/4_place.odb"}]
 set failures {}
@@ -253,7 +272,7 @@ if {$floorplan_only} {
         break
       }
       dict set seen [$inst getName] 1
-      set domain [scan_clock_port $inst]
+      set domain [routed_clock_port $inst]
       if {$domain ne ($c == $ring_chain ? "ring_clk" : "core_clk")} {
         fail "chain $c holds [$inst getName] on $domain"
       }
