@@ -345,9 +345,9 @@ The 30 x 30 um keep-out for the die's thermal and process monitor covers x from 
 y from 0 to 30 um. The floorplan keeps cells and macros out of it with a hard placement blockage, and the
 rows stop at its edge, so it holds no cell, tap or rail. Tile 15 ends 3.3 um west of it.
 
-The flow does not keep wires out. In the final layout of run top-grid no signal wire enters the keep-out,
-and M1 to M4 are empty there, but the supply straps on M5, M6, M7, M8 and M9 and their vias cross it. A
-monitor that needs those layers clear needs the grid cut there, which we have not done. The hand-off LEF
+Since run top-query the floorplan also obstructs M1 to M9 over the keep-out, so the supply grid is cut at its
+edge and no signal wire is routed there (runs/top-query). Since run top-resist the supply sources of the
+top's sign-off leave out the bump that fell on it (``scripts/power_sources.tcl``). The hand-off LEF
 leaves the keep-out out of its obstructions and obstructs only the shapes drawn there. Each copy carries
 its own keep-out, and the NPU decides which copy's corner holds the monitor.
 
@@ -446,9 +446,9 @@ rebuild gives SIGNOFF PASS at both levels and the project's own checks pass, as 
 hand-off (Hand-off) defines it. Until then the hand-off goes on from the best routed database, and every
 open item stands in ``signoff/pending`` with its figure.
 
-Run top-grid predates the second query broadcast stage of the current RTL, and no top with it has been
-signed off yet (run record top-query). The hand-off views of the top in a build of the current commit
-therefore come from an unsigned layout.
+Run top-resist is the first top with the second query broadcast stage of the current RTL to reach sign-off,
+and it is not signed off (runs/top-resist.rst). The hand-off views of the top in a build of the current
+commit therefore come from an unsigned layout.
 
 .. list-table::
    :header-rows: 1
@@ -456,38 +456,39 @@ therefore come from an unsigned layout.
 
    * - Item
      - ``attn_tile``, run tile-hold16
-     - ``ustka_attn``, run top-grid
+     - ``ustka_attn``, run top-resist
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF OPEN, with 26 checks passed
+     - SIGNOFF FAIL, with 25 checks passed (ir failed; slack, clocks and electrical open)
    * - Setup, worst at SS
      - +55.8 ps
-     - -27.8 ps on 47 endpoints (``q_row[29]`` into tile 3)
+     - -0.9 ps on 2 endpoints (``u_fabric_if.skid_addr_q[8]``)
    * - Hold, worst at FF
      - +10.3 ps
-     - +12.0 ps
+     - -3.9 ps on 3 endpoints (``u_fabric_if.stage_data_q[117]/SI``)
    * - Slew
      - passes
-     - 435 pins over the limit at SS
+     - 74 pins over the limit at SS, worst 494.0 ps
    * - Clock pin slew at TT
      - passes
-     - 69.8 ps on 22 pins, against 60 ps
+     - 85.1 ps on 13 pins of one leaf buffer, against 60 ps
    * - Static drop (TT)
      - 0.54%
-     - 1.77% VDD (12.4 mV), 1.64% VSS
+     - 2.01% VDD, 2.16% VSS (IR check alone, after the sources were written again)
    * - Power on ``workload`` at TT
      - 17.0 mW
-     - 382.6 mW with the tiles and SRAMs, an estimate (see the SRAM model)
+     - 384.9 mW with the tiles and SRAMs, an estimate (see the SRAM model)
    * - Mean arrival of ``core_clk`` at the port registers, SS, TT, FF
      -
-     - 547.3, 414.2 and 338.9 ps
+     - not read on this run; 547.3, 414.2 and 338.9 ps in run top-grid
    * - Mean arrival of ``ring_clk`` at the port registers, SS, TT, FF
      -
-     - 171.4, 124.3 and 98.4 ps
+     - not read on this run; 171.4, 124.3 and 98.4 ps in run top-grid
    * - Flat timing across both levels (``make check-flat-timing``)
      - on the netlists and parasitics of both runs
-     - fails, with setup -156.3 ps at SS and hold -10.3 ps at FF
+     - fails on the same two misses as sign-off: setup -0.9 ps at SS and hold -3.9 ps at FF
    * - Own checks on the final databases (scan shift, floorplan, Vt mix, tile fanout, four-state reset,
        IR split)
      - pass
-     - pass
+     - scan shift, floorplan, Vt mix, tile fanout and four-state reset pass; IR split fails, since the whole
+       run's IR check stopped

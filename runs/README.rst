@@ -38,7 +38,7 @@ run that decided something is beside this file.
      - 0
      - 4,041 after route
 
-The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-grid, without the M8 and M9 straps) are rendered from each
+The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-resist, without the M8 and M9 straps) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
 
 .. list-table:: Current builds
@@ -127,10 +127,10 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - see runs/top-query
    * - top-resist
      - ustka_attn
-     - global route (resistance-aware), detailed route started
-     - 0.0 (global route, end of stage; -46.9 after the full reroute)
+     - whole sign-off run (SIGNOFF FAIL: ir; open slack, clocks, electrical)
+     - -0.9 (sign-off)
+     - -1.3
+     - -3.9 (sign-off)
      - 0
-     - 0.0 (global route)
      - 0
-     - not routed
-     - see runs/top-query
+     - 6,281 (see runs/top-resist)

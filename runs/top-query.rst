@@ -230,8 +230,8 @@ of 12 ps, went through global routing:
      - after the second repair round; 110 minutes for the stage
 
 Against this build's -350.4 ps and -183.8 ps at the same point, the tiles' clock nets no longer set hold, and
-the stage ended with setup and hold met at SS and FF on global-route wires. Its detailed route was running
-when this record was written, and its ECO and sign-off were not reached.
+the stage ended with setup and hold met at SS and FF on global-route wires. Its detailed route, ECO and
+sign-off are recorded in runs/top-resist.rst.
 
 None of these was carried into the flow. The next step is a tile clock distribution built on purpose: each
 tile fed from a buffer beside its pin, the feeds reached through the channels with repeaters no more than

@@ -8,7 +8,7 @@ the sequencer, the K/V and query broadcast, the normalizer, the control ring and
 
 ![ustka_attn, routed](runs/ustka_attn.png)
 
-The routed top of run top-grid (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
+The routed top of run top-resist (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
 outlined in blue, the ten SRAMs in orange and the 30 x 30 um keep-out at the south-east corner in red. The
 routed tile alone is in `runs/attn_tile.png`.
 
@@ -18,16 +18,18 @@ routed tile alone is in `runs/attn_tile.png`.
 
 - The tile's whole sign-off run ends in SIGNOFF PASS, 27 checks, on the limits with the die area goal (run
   tile-hold16, made again on the same database).
-- The latest whole sign-off run of the top, run top-grid, ends in SIGNOFF OPEN with 26 checks passed. Open
-  are setup (-27.8 ps at SS into tile 3 on the query broadcast), slew (435 pins at SS) and clock-pin slew
-  (69.8 ps at TT behind the fabric's stage clock gate). Flat timing misses setup by 156.3 ps at SS and hold
-  by 10.3 ps at FF.
-- Since then the query broadcast has a second stage (an RTL change, reviewed), and the flow buffers long
-  clock branches, repairs slew after hold and keeps wires out of the keep-out. The top built with them, run
-  top-query, stopped at global route, where the outer tiles' clock nets read hold -183.8 ps at FF. With a
-  global route that weighs layer resistance, the next build read setup -46.9 ps at SS and hold 0.0 ps at FF
-  after the full reroute and met both at the end of global routing (run top-resist, not yet through detailed
-  routing, ECO and sign-off; runs/top-query.rst).
+- The latest whole sign-off run of the top, run top-resist (the RTL with the second query broadcast stage,
+  built with the flow of commit b2481de and the ECO of commit 45770a8), ends in SIGNOFF FAIL with 25 checks
+  passed, among them drc, lvs, routing, rtl, equiv, gatesim and the die-area goal:
+  - slack: setup -0.9 ps at SS on 2 endpoints and hold -3.9 ps at FF on 3, which the ECO's full reroute gave
+    back after its repair had met both;
+  - electrical: 74 pins over the slew limit at SS (worst 494.0 ps), on repeaters that the reroute took round
+    a tile on M2 and M3;
+  - clocks: clock-pin slew 85.1 ps at TT on the 13 sinks of one leaf buffer, at most 60;
+  - ir: stopped on a supply source inside the keep-out. With the sources written again, the IR check alone
+    reads 2.01% on VDD and 2.16% on VSS, at most 2%, in the station row below the tiles of row 2.
+  Against run top-grid, on the old RTL: setup -27.8 ps, 435 slew pins, clock-pin slew 69.8 ps on 22 pins
+  (runs/top-resist.rst).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
@@ -35,8 +37,8 @@ routed tile alone is in `runs/attn_tile.png`.
 - Release 1.0 has not been made: no clean rebuild with `make signoff` has been run on the current commit.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
-top-grid (recorded in commit b16d35d) and tile-hold16 (its sign-off made again at commit 58d64de, on the
-same database).
+top-resist (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
+58d64de, on the same database).
 
 **RTL freeze.** The RTL is frozen from the row-by-row result gather on. An RTL change needs a reason from a
 report, a review row or a failing test, named in its commit. Three have followed: the gather with constant
@@ -49,39 +51,40 @@ design review).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top setup -27.8 ps at SS, hold +12.0 ps at FF (sign-off); flat timing -156.3 ps and -10.3 ps | top-grid |
+| | | top setup -0.9 ps at SS, hold -3.9 ps at FF (sign-off); flat timing the same paths and figures, -0.9 ps and -3.9 ps | top-resist |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 552,457 standard cells, 18% over (table below) | tile-hold16, top-grid |
-| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,183.9 um2 (sign-off) | tile-hold16, top-grid |
+| Cells | about 467,000 placed | 542,856 standard cells, 16% over (table below) | tile-hold16, top-resist |
+| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,184 um2 (sign-off, goal met) | tile-hold16, top-resist |
 | Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
-| Keep-out | 30 x 30 um at the south-east corner | no cell in it; from run top-query on, no wire or strap either | floorplan check, top-query |
-| SLVT share | at most 35% of cells | tile 0.4%, top 0.2%, whole design 0.40% (2,195 of 552,457) | `make check-vt-mix`, top-grid |
+| Keep-out | 30 x 30 um at the south-east corner | no cell in it (floorplan check); no wire or strap since run top-query; no supply bump in sign-off's sources since run top-resist | floorplan check, top-query, top-resist |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,203 of 542,856) | `make check-vt-mix`, top-resist |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54%, top 1.77% VDD and 1.64% VSS (sign-off); 2.31% over both levels | tile-hold16, top-grid |
-| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-grid |
-| Power | | tile 17.0 mW on the workload (sign-off); top 382.6 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-grid |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.01% VDD and 2.16% VSS, over its share (IR check alone, sources written again) | tile-hold16, top-resist |
+| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-resist |
+| Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-resist |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
 
-Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-grid):
+Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-resist):
 
 | Cells | Tile | Top | 16 x tile + top | Plan |
 | --- | ---: | ---: | ---: | ---: |
-| logic, with synthesis inverters and clock gates | 27,089 | 26,046 | 459,470 | |
-| hold buffers | 2,766 | 18,366 | 62,622 | |
-| repair buffers | 203 | 6,631 | 9,879 | |
+| logic, with synthesis inverters and clock gates | 27,089 | 28,368 | 461,792 | |
+| hold buffers | 2,766 | 5,811 | 50,067 | |
+| repair buffers | 203 | 7,196 | 10,444 | |
 | port buffers | 541 | 295 | 8,951 | |
-| clock tree buffers and inverters | 677 | 703 | 11,535 | |
-| standard cells | 31,276 | 52,041 | 552,457 | 28,000 / 19,000 / 467,000 |
+| buffers and inverters on clock nets | 677 | 770 | 11,602 | |
+| standard cells | 31,276 | 42,440 | 542,856 | 28,000 / 19,000 / 467,000 |
 | tap cells | 899 | 16,804 | 31,188 | |
-| fill and decap | 30,554 | 176,132 | 664,996 | |
+| fill and decap | 30,554 | 170,865 | 659,729 | |
 
-The logic is 1.6% under the plan and the excess is buffers. 11,713 of the top's hold buffers came from the
-30 ps margin of that run's ECO, which now repairs to the flow's 12 ps (the specification, Hold margins).
+The logic is 1.1% under the plan and the excess is buffers. The top's hold buffers fell from 18,366 in run
+top-grid to 5,811, since its ECO repairs to the flow's 12 ps (the specification, Hold margins) and no longer to
+30 ps.
 
 ## Layout of the repository
 
