@@ -34,7 +34,9 @@ $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
-$(TOP)/final.md5: $(TOP)/7_eco.odb FORCE
+$(TOP)/fix.md5: $(TOP)/7_eco.odb FORCE
+	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/final.md5: $(TOP)/7_fix.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
 
 # STAGES
@@ -55,13 +57,15 @@ $(TOP)/7_route.odb: $(TOP)/droute.md5
 	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/route.tcl
 $(TOP)/7_eco.odb: $(TOP)/eco.md5
 	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_eco.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/eco.tcl
+$(TOP)/7_fix.odb: $(TOP)/fix.md5
+	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_fix.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/fix.tcl
 $(TOP)/8_final.odb: $(TOP)/final.md5
 	@$(TOP_RUN) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/ustka_attn/final.tcl
 	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_LEFS="$(TOP_STREAM_LEFS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \
 	  $(TOP)/8_final.def $(TOP)/8_final.gds ustka_attn
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top top-early top-early-synth \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-fix top-final top top-early top-early-synth \
         top-check top-power-sources top-signoff ci-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -71,6 +75,7 @@ top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_groute.odb
 top-route: $(TOP)/7_route.odb
 top-eco: $(TOP)/7_eco.odb
+top-fix: $(TOP)/7_fix.odb
 top-final: $(TOP)/8_final.odb
 top: top-final
 

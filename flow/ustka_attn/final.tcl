@@ -1,7 +1,7 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 
-open_stage $block_dir/7_eco.odb {ss}
+open_stage $block_dir/7_fix.odb {ss}
 
 # CHECKS
 check_placement -verbose
