@@ -566,6 +566,10 @@ the flow's own timing and the tile's views miss against sign-off and flat timing
   run top-grid repaired to 30 ps, which added 11,713 hold buffers and did not cover the outer lanes either
   (33.1 ps), so it repairs to the same 12 ps.
 
+- The post-route round repairs setup and hold to 2 ps. It times the wires that sign-off extracts, with the
+  same extractor and rules, and run top-resist read the same figures as sign-off to 0.1 ps. The 2 ps cover the
+  wires that the round routes again.
+
 **Top grid.** Each rail has a 16 um bump every 50 um in both directions, the two rails offset by 25 um.
 The straps are:
 
@@ -592,6 +596,14 @@ The straps are:
      - 0.12
      - 5.4
      - reach the M1 and M2 rails through via stacks, as in the tile
+
+The stations of the north logic band fill the band's top six rows, under tile row 2, to 90% and more. Those
+rows lie at the ends of the band's M5 straps, 4 to 6 um above its only M6 pair, and read 2.16% on VSS (run
+top-resist). One more M6 pair over them, across the two inner tile columns, joins every M5 and M7 strap of its
+net that it crosses. On a copy of that layout the drop fell to 1.69% on VSS and 1.88% on VDD, whose worst spot is
+then in the SRAM band, between the table column and the K pair. Extra M5 straps between the existing ones over
+the same rows gave 1.64% and 1.89%, but their via stacks cross the M3 and M4 wires of 4,733 nets, against 725
+nets with M6 wires where the pair lies.
 
 A grid with M5 and M7 at 10.8 um, M6 at 0.288 um and M8 and M9 at 1.6 um every 10.8 um dropped 4.0% (run
 top-remap). No single layer caused it, so every layer was strengthened where routing could spare the tracks.

@@ -39,7 +39,10 @@ set route_violations [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 puts "eco: the route stage left $route_violations violations"
 
-extract_wires $block_dir/7_eco_before.spef
+# The route stage's own SPEF, since extraction here would take the router's patches out of the wires that stay.
+foreach corner {ss ff} {
+  read_spef -corner $corner $block_dir/7_route.spef
+}
 read_timing
 report_stage 7_eco_before
 
@@ -200,20 +203,31 @@ check_placement -verbose
 global_connect
 
 # ROUTE
-# The incremental global route has given the changed nets new guides, and every other net keeps its own. With
-# only the changed nets' wires taken up, the ECO's detailed route reported broken connectivity on 5,324 nets and
-# crashed after 22 minutes (run top-remap). On run top-grid's routed top, with the old fill kept in place and the
-# wires of 3,452 changed and neighbouring nets taken up, its first pass read 387,518 violations at a tenth of the
-# die, where the same router on the untouched database read 29 and the full route 3,422. Every signal wire is
-# therefore taken up and the whole top is routed again from the guides. A round that changed no net and inherits
-# no violation keeps the routed wires.
-if {![string is integer -strict $route_violations]} {
-  error "the route stage's violation count is unknown"
+# Only the changed nets' wires are taken up. Every earlier trial of this, from run top-remap on, had extracted
+# the routed top first in the same session, and extraction takes the router's patches out of the wires: the
+# detailed route then found a violation at every patch (484,265 in the first tenth of the die, against 22 on
+# the same database unextracted, run top-fix). The ECO used to take up every wire and route the top again in
+# full (117.5 minutes in run top-resist), which gave back the setup and hold that its repair had won.
+set ripped 0
+foreach name [dict keys $after] {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
 }
-if {$touched == 0 && $route_violations == 0} {
-  puts "eco: no net changed and the route is clean, so the wires stay"
-  set violations 0
-} else {
+puts "eco: wires of $ripped nets taken up"
+set started [clock seconds]
+detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
+if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
+  error "the ECO's detailed route gave no violation count"
+}
+puts [format "eco: incremental detailed route took %.1f minutes, %d violations left" \
+  [expr {([clock seconds] - $started) / 60.0}] $violations]
+
+# Should the incremental route not close, every signal wire is taken up and the top is routed again in full, as
+# the ECO did up to run top-resist.
+if {$violations} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -222,13 +236,13 @@ if {$touched == 0 && $route_violations == 0} {
       incr destroyed
     }
   }
-  puts "eco: wires of $destroyed nets taken up"
+  puts "eco: wires of $destroyed nets taken up for a full route"
   set started [clock seconds]
   detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
     error "the ECO's detailed route gave no violation count"
   }
-  puts [format "eco: detailed route took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
+  puts [format "eco: full detailed route took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
 }
 # The database is kept whatever the count, and sign-off's routing check judges it.
 puts "eco: detailed route left $violations violations"

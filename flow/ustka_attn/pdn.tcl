@@ -50,6 +50,82 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# STATION ROWS
+# The stations of the north logic band fill its top six rows, under tile row 2, to 90% and more. Those rows lie at
+# the ends of the band's M5 straps and 4 to 6 um above its only M6 pair, and read 2.16% static drop on VSS against
+# the top's 2% (run top-resist). One more M6 pair over them, across the two inner tile columns, is joined to every
+# M5 and M7 strap of its net that it crosses. It keeps the width, spacing and order of the grid's M6 pairs and
+# lies 135 nm inside the end of the VDD straps. pdngen draws no strap over part of a band, so it is drawn here.
+proc power_boxes {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+proc power_via {net bottom width} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] eq $bottom && [$box getDY] == $width} {
+        return $via
+      }
+    }
+  }
+  error "no $bottom via of $width nm on [$net getName]"
+}
+
+set block [ord::get_db_block]
+set strap_width 608
+set strap_spacing 96
+set m5_ends {}
+foreach name {VDD VSS} {
+  set ends {}
+  foreach box [power_boxes [$block findNet $name] M5] {
+    if {[$box getDY] > 100000} {
+      dict incr ends [$box yMax]
+    }
+  }
+  lappend m5_ends [lindex [lsort -stride 2 -index 1 -integer -decreasing $ends] 0]
+}
+set top [expr {[tcl::mathfunc::min {*}$m5_ends] - 135}]
+set straps [dict create \
+  VDD [list [expr {$top - $strap_width}] $top] \
+  VSS [list [expr {$top - 2 * $strap_width - $strap_spacing}] [expr {$top - $strap_width - $strap_spacing}]]]
+set inner_x0 [[[$block findInst {g_lane\[5\].u_tile}] getBBox] xMin]
+set inner_x1 [[[$block findInst {g_lane\[6\].u_tile}] getBBox] xMax]
+dict for {name span} $straps {
+  lassign $span y0 y1
+  set net [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set below ""
+  foreach box [power_boxes $net M6] {
+    if {[$box yMax] < $y0 && ($below eq "" || [$box yMax] > [$below yMax])} {
+      set below $box
+    }
+  }
+  set x0 [expr {max([$below xMin], $inner_x0)}]
+  set x1 [expr {min([$below xMax], $inner_x1)}]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M6] $x0 $y0 $x1 $y1 STRIPE
+  set center [expr {($y0 + $y1) / 2}]
+  set vias 0
+  foreach {layer bottom} {M5 M5 M7 M6} {
+    set via [power_via $net $bottom $strap_width]
+    foreach box [power_boxes $net $layer] {
+      if {[$box yMin] > $y0 || [$box yMax] < $y1 || [$box xMin] < $x0 || [$box xMax] > $x1} continue
+      odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] $center STRIPE
+      incr vias
+    }
+  }
+  puts [format "pdn: %s station-row strap on M6 from %.3f to %.3f um, %d vias" $name [expr {$y0 / 1e3}] \
+    [expr {$y1 / 1e3}] $vias]
+}
+
 # CHECKS
 check_supplies
 check_power_grid -net VDD

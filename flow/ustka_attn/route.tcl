@@ -24,7 +24,9 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The ECO's detailed route takes up what this one leaves, so it stops after ten passes. In run top-resist the
+# eleventh to fifty-second passes took 32 minutes, from 55 violations to 1.
+detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 10 -verbose 1
 # Violations that the router leaves are the ECO stage's to clear, so the database is kept.
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
   error "detailed route gave no violation count"
@@ -33,3 +35,13 @@ puts "detailed route left $violations violations"
 
 check_supplies
 save_stage $block_dir/7_route.odb
+
+# PARASITICS
+# Extraction takes the router's patches out of the wires, so it comes after the database is saved, and the ECO
+# reads the SPEF. The cuts get the platform's resistances, and V9 that of V8.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+write_spef $block_dir/7_route.spef
