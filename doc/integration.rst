@@ -446,9 +446,9 @@ rebuild gives SIGNOFF PASS at both levels and the project's own checks pass, as 
 hand-off (Hand-off) defines it. Until then the hand-off goes on from the best routed database, and every
 open item stands in ``signoff/pending`` with its figure.
 
-Run top-resist is the first top with the second query broadcast stage of the current RTL to reach sign-off,
-and it is not signed off (runs/top-resist.rst). The hand-off views of the top in a build of the current
-commit therefore come from an unsigned layout.
+Run top-fix, run top-resist's database taken through the post-route round, is the latest top to reach
+sign-off, and it is not signed off (runs/top-fix.rst): static drop and slew are open. The hand-off views of the
+top in a build of the current commit therefore come from an unsigned layout.
 
 .. list-table::
    :header-rows: 1
@@ -456,39 +456,39 @@ commit therefore come from an unsigned layout.
 
    * - Item
      - ``attn_tile``, run tile-hold16
-     - ``ustka_attn``, run top-resist
+     - ``ustka_attn``, run top-fix
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, with 25 checks passed (ir failed; slack, clocks and electrical open)
+     - SIGNOFF FAIL, with 25 checks passed (slack and clocks on their stale pending rows only; ir and
+       electrical open)
    * - Setup, worst at SS
      - +55.8 ps
-     - -0.9 ps on 2 endpoints (``u_fabric_if.skid_addr_q[8]``)
+     - +5.3 ps
    * - Hold, worst at FF
      - +10.3 ps
-     - -3.9 ps on 3 endpoints (``u_fabric_if.stage_data_q[117]/SI``)
+     - +0.1 ps
    * - Slew
      - passes
-     - 74 pins over the limit at SS, worst 494.0 ps
+     - 21 pins over the limit at SS, worst 396.6 ps
    * - Clock pin slew at TT
      - passes
-     - 85.1 ps on 13 pins of one leaf buffer, against 60 ps
+     - 59.0 ps, at most 60 ps
    * - Static drop (TT)
      - 0.54%
-     - 2.01% VDD, 2.16% VSS (IR check alone, after the sources were written again)
+     - 2.03% VDD, 2.16% VSS
    * - Power on ``workload`` at TT
      - 17.0 mW
      - 384.9 mW with the tiles and SRAMs, an estimate (see the SRAM model)
    * - Mean arrival of ``core_clk`` at the port registers, SS, TT, FF
      -
-     - not read on this run; 547.3, 414.2 and 338.9 ps in run top-grid
+     - 553.4, 416.3 and 338.9 ps
    * - Mean arrival of ``ring_clk`` at the port registers, SS, TT, FF
      -
-     - not read on this run; 171.4, 124.3 and 98.4 ps in run top-grid
+     - 179.5, 129.2 and 100.8 ps
    * - Flat timing across both levels (``make check-flat-timing``)
      - on the netlists and parasitics of both runs
-     - fails on the same two misses as sign-off: setup -0.9 ps at SS and hold -3.9 ps at FF
+     - passes in both modes at SS, TT and FF (core_clk setup +4.8 ps at SS, hold +0.1 ps at FF)
    * - Own checks on the final databases (scan shift, floorplan, Vt mix, tile fanout, four-state reset,
        IR split)
      - pass
-     - scan shift, floorplan, Vt mix, tile fanout and four-state reset pass; IR split fails, since the whole
-       run's IR check stopped
+     - pass (``make checks-signoff``); the IR split passes on the sum, 0.54% + 2.16% = 2.70% of the 3%

@@ -38,7 +38,7 @@ run that decided something is beside this file.
      - 0
      - 4,041 after route
 
-The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-resist, without the M8 and M9 straps) are rendered from each
+The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-fix, without the M8 and M9 straps) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
 
 .. list-table:: Current builds
@@ -134,3 +134,13 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 0
      - 6,281 (see runs/top-resist)
+   * - top-fix
+     - ustka_attn
+     - top-resist's ECO database through the post-route round, whole sign-off run (SIGNOFF FAIL on two stale
+       pending rows; open ir, electrical)
+     - +5.3 (sign-off)
+     - 0
+     - +0.1 (sign-off)
+     - 0
+     - 0
+     - 6,284.5 (sign-off)

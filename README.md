@@ -8,7 +8,7 @@ the sequencer, the K/V and query broadcast, the normalizer, the control ring and
 
 ![ustka_attn, routed](runs/ustka_attn.png)
 
-The routed top of run top-resist (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
+The routed top of run top-fix (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
 outlined in blue, the ten SRAMs in orange and the 30 x 30 um keep-out at the south-east corner in red. The
 routed tile alone is in `runs/attn_tile.png`.
 
@@ -18,18 +18,24 @@ routed tile alone is in `runs/attn_tile.png`.
 
 - The tile's whole sign-off run ends in SIGNOFF PASS, 27 checks, on the limits with the die area goal (run
   tile-hold16, made again on the same database).
-- The latest whole sign-off run of the top, run top-resist (the RTL with the second query broadcast stage,
-  built with the flow of commit b2481de and the ECO of commit 45770a8), ends in SIGNOFF FAIL with 25 checks
-  passed, among them drc, lvs, routing, rtl, equiv, gatesim and the die-area goal:
-  - slack: setup -0.9 ps at SS on 2 endpoints and hold -3.9 ps at FF on 3, which the ECO's full reroute gave
-    back after its repair had met both;
-  - electrical: 74 pins over the slew limit at SS (worst 494.0 ps), on repeaters that the reroute took round
-    a tile on M2 and M3;
-  - clocks: clock-pin slew 85.1 ps at TT on the 13 sinks of one leaf buffer, at most 60;
-  - ir: stopped on a supply source inside the keep-out. With the sources written again, the IR check alone
-    reads 2.01% on VDD and 2.16% on VSS, at most 2%, in the station row below the tiles of row 2.
-  Against run top-grid, on the old RTL: setup -27.8 ps, 435 slew pins, clock-pin slew 69.8 ps on 22 pins
-  (runs/top-resist.rst).
+- The latest whole sign-off run of the top, run top-fix, ends in SIGNOFF FAIL with 25 checks passed. slack
+  and clocks failed only on their pending rows, under which nothing failed any more; with the rows removed
+  both pass (`signoff run --only slack,clocks` on the same database). ir and electrical are open. It is run
+  top-resist's database (the RTL with the second query broadcast stage, flow of commit b2481de, ECO of commit
+  45770a8) taken through the new post-route stage `fix` of commit cd049cf, which keeps every wire that it does
+  not change. Setup, hold and clock-pin slew are met at every corner, and flat timing passes. Open:
+  - electrical: 21 pins over the slew limit at SS (worst 396.6 ps), most on nets whose drivers are already the
+    largest of their kind or whose wires run round a tile on M2 and M3 (74 pins, worst 494.0 ps, in run
+    top-resist);
+  - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. An M6 pair over
+    those rows took a copy of the layout to 1.88% and 1.69%, but drawn after routing it did not route clean.
+    It is now drawn by the grid stage (commit 241dcfc), which this database predates.
+  `make checks-signoff` passes on the final databases of both levels, flat timing among them (worst core_clk
+  setup +4.8 ps at SS, hold +0.1 ps at FF). The IR split passes on the sum (0.54% + 2.16% of 3%). The record
+  is runs/top-fix.rst.
+- The flow of commit 241dcfc (the grid pair, a route stage capped at ten passes that writes its SPEF, and an
+  ECO that routes only the changed nets) has been run up to the grid stage only, in CI. No top has been
+  built with it.
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
@@ -37,7 +43,7 @@ routed tile alone is in `runs/attn_tile.png`.
 - Release 1.0 has not been made: no clean rebuild with `make signoff` has been run on the current commit.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
-top-resist (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
+top-fix (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
 58d64de, on the same database).
 
 **RTL freeze.** The RTL is frozen from the row-by-row result gather on. An RTL change needs a reason from a
@@ -51,39 +57,39 @@ design review).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top setup -0.9 ps at SS, hold -3.9 ps at FF (sign-off); flat timing the same paths and figures, -0.9 ps and -3.9 ps | top-resist |
+| | | top setup +5.3 ps at SS, hold +0.1 ps at FF (sign-off); flat timing passes, worst core_clk setup +4.8 ps at SS and hold +0.1 ps at FF | top-fix |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 542,856 standard cells, 16% over (table below) | tile-hold16, top-resist |
-| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,184 um2 (sign-off, goal met) | tile-hold16, top-resist |
+| Cells | about 467,000 placed | 542,860 standard cells, 16% over (table below) | tile-hold16, top-fix |
+| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,184 um2 (sign-off, goal met) | tile-hold16, top-fix |
 | Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | no cell in it (floorplan check); no wire or strap since run top-query; no supply bump in sign-off's sources since run top-resist | floorplan check, top-query, top-resist |
-| SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,203 of 542,856) | `make check-vt-mix`, top-resist |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,205 of 542,860) | `make check-vt-mix`, top-fix |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.01% VDD and 2.16% VSS, over its share (IR check alone, sources written again) | tile-hold16, top-resist |
-| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-resist |
-| Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-resist |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.03% VDD and 2.16% VSS, over its share (sign-off) | tile-hold16, top-fix |
+| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-fix |
+| Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-fix |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
 
-Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-resist):
+Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-fix):
 
 | Cells | Tile | Top | 16 x tile + top | Plan |
 | --- | ---: | ---: | ---: | ---: |
 | logic, with synthesis inverters and clock gates | 27,089 | 28,368 | 461,792 | |
-| hold buffers | 2,766 | 5,811 | 50,067 | |
+| hold buffers | 2,766 | 5,814 | 50,070 | |
 | repair buffers | 203 | 7,196 | 10,444 | |
 | port buffers | 541 | 295 | 8,951 | |
-| buffers and inverters on clock nets | 677 | 770 | 11,602 | |
-| standard cells | 31,276 | 42,440 | 542,856 | 28,000 / 19,000 / 467,000 |
+| buffers and inverters on clock nets | 677 | 771 | 11,603 | |
+| standard cells | 31,276 | 42,444 | 542,860 | 28,000 / 19,000 / 467,000 |
 | tap cells | 899 | 16,804 | 31,188 | |
-| fill and decap | 30,554 | 170,865 | 659,729 | |
+| fill and decap | 30,554 | 170,885 | 659,749 | |
 
 The logic is 1.1% under the plan and the excess is buffers. The top's hold buffers fell from 18,366 in run
-top-grid to 5,811, since its ECO repairs to the flow's 12 ps (the specification, Hold margins) and no longer to
+top-grid to 5,814 (three more in run top-fix), since its ECO repairs to the flow's 12 ps (the specification, Hold margins) and no longer to
 30 ps.
 
 ## Layout of the repository
@@ -124,6 +130,7 @@ Other targets:
 | `make tile` | the tile from RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make tile-slack` | the tile's slack by stage, written to `runs/tile-slack.rst` |
 | `make top` | the top from RTL to GDS, reading the tile's views, with its netlist and SPEF for flat timing |
+| `make top-fix` | the top's post-route round on the ECO's database, which `make top` runs before the final stage |
 | `make top-power-sources` | the supply bumps in `signoff/ustka_attn.toml`, from the top's grid |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, then `make checks-signoff` and `make formal` |
 | `make checks-signoff` | every own check on both levels' final databases; starts no flow stage |
