@@ -1,8 +1,8 @@
 top-fix: a post-route round that keeps the wires, and the cause of the incremental route's violations
 =====================================================================================================
 
-This record adds one stage to the top's flow, ``fix`` (``flow/ustka_attn/fix.tcl``), between the ECO and the
-final database, and runs it on the ECO's routed database of run top-resist. Everything before the stage is
+This record adds one stage to the top's flow, ``fix`` (``flow/ustka_attn/fix.tcl``, commit cd049cf), between
+the ECO and the final database, and runs it on the ECO's routed database of run top-resist. Everything before the stage is
 that of run top-resist (flow of commit b2481de, ECO of commit 45770a8, tile of run tile-hold16).
 
 The round times the ECO's wires from the SPEF that the ECO wrote, gives an SRAM on an overloaded clock leaf a
@@ -13,8 +13,8 @@ nets whose pins changed.
 Why incremental routing failed
 ------------------------------
 
-Every earlier attempt at an incremental ECO route, from run top-remap on, ended in hundreds of thousands of
-violations, and the ECO took up every wire and routed the top again in full. The first run of this stage did
+Every earlier attempt at an incremental ECO route, from run top-remap on, ended in broken connectivity or in
+hundreds of thousands of violations, and the ECO took up every wire and routed the top again in full. The first run of this stage did
 the same: 1,392,748 violations at 30% of the first pass. In a scratch folder, each change of that run was
 applied alone to the ECO's database and routed to a tenth of the first pass (six threads):
 
@@ -31,14 +31,16 @@ applied alone to the ECO's database and routed to a tenth of the first pass (six
      - 144
    * - the new M6 straps (below), and the 725 nets with M6 wires there taken up
      - 914
-   * - the first run's database before its detailed route (all of the above, extracted)
+   * - a dry run of the stage, saved before its detailed route (all of the above, the straps over the whole
+       band, extracted; twelve threads)
      - 484,265
 
-The only step that the last row adds is extraction: the stage, like the ECO, extracted the routed wires in
-its own session before routing. Extraction takes the router's patches out of the wires that it reads (the
+Besides the SRAM's clock buffer and three hold buffers, the last row adds extraction: the stage, like the ECO,
+extracted the routed wires in its own session before routing. Extraction takes the router's patches out of the wires that it reads (the
 final stage already extracts only after saving for this reason), and the router then finds a violation at
 every patch. The stage now reads the SPEF that the ECO wrote after saving its database, and extracts only
-once its own is saved.
+once its own is saved. With the same repairs and no extraction before routing, its third run routed to 0
+violations (below).
 
 Grid reinforcement, tried after routing and left to the grid stage
 ------------------------------------------------------------------
