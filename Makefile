@@ -19,11 +19,13 @@ include formal/Makefile.inc
 include flow/handoff.mk
 
 # Both levels from RTL to GDS and their whole sign-off runs, then the project's own checks on the final databases and the
-# equivalence proofs of the surviving mutants.
-signoff: tile-signoff
+# equivalence proofs of the surviving mutants. The tile's sign-off run and the proofs go on beside the top's build, which
+# needs only the tile's views; the top's sign-off run starts once the tile's has ended. Output is grouped by target.
+signoff:
+	$(MAKE) tile
+	$(MAKE) -j3 -Otarget tile-signoff top formal
 	$(MAKE) top-signoff
 	$(MAKE) checks-signoff
-	$(MAKE) formal
 
 # CI
 # Model, bench and coverage at both levels and mutants over all modules at the top, the tile through global placement with its checks, early sign-off

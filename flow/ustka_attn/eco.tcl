@@ -33,11 +33,41 @@ proc read_timing {} {
   free_scan_enable $::scan_enable
 }
 
-# The route stage's violations, from its report: one marker a violation.
-set stream [open $block_dir/reports/7_route_drc.rpt]
-set route_violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "eco: the route stage left $route_violations violations"
+# The signal nets that a router report names, from its "srcs:" lines (one marker a violation, each with its
+# sources). A report whose markers do not each have one line of sources is an error.
+proc report_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  set names {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach token [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $token]} {
+        # The report writes a name as the database holds it, bus brackets escaped.
+        set name [string range $token 4 end]
+        if {[set net [[ord::get_db_block] findNet $name]] eq "NULL"} {
+          error "$report names net $name, which the database does not have"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  set sourced [regexp -all -line {^\s*srcs:} $text]
+  if {$sourced != $markers} {
+    error "$report has $markers violations and $sourced lists of sources"
+  }
+  if {$markers && ![dict size $names]} {
+    puts "eco: the $markers violations in $report name no signal net"
+  }
+  return [list $markers [dict keys $names]]
+}
+
+# The route stage's violations, from its report. Their nets' wires are taken up with the ECO's changed nets.
+lassign [report_nets $block_dir/reports/7_route_drc.rpt] route_violations route_violation_nets
+puts "eco: the route stage left $route_violations violations on [llength $route_violation_nets] signal nets"
 
 # The route stage's own SPEF, since extraction here would take the router's patches out of the wires that stay.
 foreach corner {ss ff} {
@@ -216,7 +246,17 @@ foreach name [dict keys $after] {
     incr ripped
   }
 }
-puts "eco: wires of $ripped nets taken up"
+puts "eco: wires of $ripped changed nets taken up"
+# The nets at the route stage's violations are routed again too (a violation that the route stage's last
+# passes could not mend was seen to hold for 38 passes in run top-resist).
+set ripped_marked 0
+foreach name $route_violation_nets {
+  if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped_marked
+  }
+}
+puts "eco: wires of $ripped_marked nets at the route stage's violations taken up"
 set started [clock seconds]
 detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
@@ -225,8 +265,28 @@ if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
 puts [format "eco: incremental detailed route took %.1f minutes, %d violations left" \
   [expr {([clock seconds] - $started) / 60.0}] $violations]
 
-# Should the incremental route not close, every signal wire is taken up and the top is routed again in full, as
-# the ECO did up to run top-resist.
+# Should the incremental route not close, the wires of the nets at its violations are taken up and routed
+# once more, as for a pin without access (DRT-1231) on untouched nets.
+if {$violations} {
+  lassign [report_nets $block_dir/reports/7_eco_drc.rpt] markers marked
+  set destroyed 0
+  foreach name $marked {
+    if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets at $markers violations taken up"
+  set started [clock seconds]
+  detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
+  if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
+    error "the ECO's detailed route gave no violation count"
+  }
+  puts [format "eco: second incremental detailed route took %.1f minutes, %d violations left" \
+    [expr {([clock seconds] - $started) / 60.0}] $violations]
+}
+# Should that not close either, every signal wire is taken up and the top is routed again in full, as the ECO
+# did up to run top-resist.
 if {$violations} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
