@@ -33,9 +33,9 @@ $(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
 $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_route.spef flow/ustka_attn/eco.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_route.spef flow/ustka_attn/eco.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/fix.md5: $(TOP)/7_eco.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/final.md5: $(TOP)/7_fix.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
 

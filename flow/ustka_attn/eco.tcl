@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
+source flow/ustka_attn/reroute.tcl
 
 # ECO on the routed top: timing is read on extracted wires, setup and hold misses are repaired, and only the nets
 # whose pins changed or moved are routed again. The round also clears what detailed routing left.
@@ -258,7 +259,7 @@ foreach name $route_violation_nets {
 }
 puts "eco: wires of $ripped_marked nets at the route stage's violations taken up"
 set started [clock seconds]
-detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
+reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
   error "the ECO's detailed route gave no violation count"
 }
@@ -278,7 +279,7 @@ if {$violations} {
   }
   puts "eco: wires of $destroyed nets at $markers violations taken up"
   set started [clock seconds]
-  detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
+  reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
     error "the ECO's detailed route gave no violation count"
   }
@@ -298,7 +299,7 @@ if {$violations} {
   }
   puts "eco: wires of $destroyed nets taken up for a full route"
   set started [clock seconds]
-  detailed_route -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
     error "the ECO's detailed route gave no violation count"
   }

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
+source flow/ustka_attn/reroute.tcl
 
 # Post-route round on the ECO's routed top. The last timing, slew and clock-pin misses are repaired, with every
 # wire kept except those of the nets that the round changes.
@@ -297,7 +298,7 @@ if {[info exists ::env(FIX_DRY_RUN)]} {
 # A round that changed no net keeps the ECO's wires, which sign-off's routing check judges.
 if {$ripped} {
   set started [clock seconds]
-  detailed_route -output_drc $block_dir/reports/7_fix_drc.rpt -droute_end_iter 64 -verbose 1
+  reroute_detailed fix -output_drc $block_dir/reports/7_fix_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
     error "the round's detailed route gave no violation count"
   }
