@@ -144,3 +144,23 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 0
      - 6,284.5 (sign-off)
+   * - release-1.0
+     - attn_tile
+     - clean ``make signoff``: RTL to views, byte for byte those of tile-hold16; whole sign-off run and
+       ``--release``, both SIGNOFF PASS
+     - +55.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 4,193.3 (sign-off)
+   * - release-1.0
+     - ustka_attn
+     - clean ``make signoff`` with the grid's M6 pair: route stage (ten passes); the ECO stopped on DRT-1231,
+       and ``make signoff`` with it
+     - 0.0 (global route, met)
+     - 0
+     - 0.0 (global route, met)
+     - 0
+     - 71 (route stage)
+     - 6,215.1 (global route)

@@ -27,20 +27,32 @@ routed tile alone is in `runs/attn_tile.png`.
   - electrical: 21 pins over the slew limit at SS (worst 396.6 ps), most on nets whose drivers are already the
     largest of their kind or whose wires run round a tile on M2 and M3 (74 pins, worst 494.0 ps, in run
     top-resist);
-  - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. An M6 pair over
-    those rows took a copy of the layout to 1.88% and 1.69%, but drawn after routing it did not route clean.
-    It is now drawn by the grid stage (commit 241dcfc), which this database predates.
+  - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. This database
+    predates the M6 pair that the grid stage now draws over those rows (commit 241dcfc).
   `make checks-signoff` passes on the final databases of both levels, flat timing among them (worst core_clk
   setup +4.8 ps at SS, hold +0.1 ps at FF). The IR split passes on the sum (0.54% + 2.16% of 3%). The record
   is runs/top-fix.rst.
-- The flow of commit 241dcfc (the grid pair, a route stage capped at ten passes that writes its SPEF, and an
-  ECO that routes only the changed nets) has been run up to the grid stage only, in CI. No top has been
-  built with it.
+- A clean `make signoff` was run once, in a fresh clone with an empty `build/` (run release-1.0, commit
+  7ae59f3, runs/release-1.0.rst). It did not finish:
+  - The tile was rebuilt from RTL byte for byte as in run tile-hold16, and its whole sign-off run ended in
+    SIGNOFF PASS (27 checks). `signoff run --release` on it also ended in SIGNOFF PASS. The proofs of
+    `make formal` ended as expected.
+  - The top was built with the grid pair, through global route (setup and hold met at SS and FF, 110 min)
+    and the route stage (71 violations after ten passes, 75 min). Its ECO then stopped inside the detailed
+    route with the router's error DRT-1231 (a pin without access point, on an untouched net), 3 h 43 min
+    after the start, and `make signoff` ended there. The top's sign-off run, `make checks-signoff` and the
+    hand-off views were not reached.
+  - Commit 6f7d507 routes again on DRT-1231 with the wires of the named pins' nets taken up. The build was
+    resumed at the ECO with it; that is not a clean run.
+  - On the release build's clock-tree database, the drop solver script that sign-off writes read 1.867% on
+    VDD and 1.758% on VSS, within the 2%. That is an estimate from a scratch session, not a sign-off figure.
+    No sign-off run has measured the drop of a layout with the pair, and ir stays in `signoff/pending`.
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
   rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
-- Release 1.0 has not been made: no clean rebuild with `make signoff` has been run on the current commit.
+- Release 1.0 has not been made: the one clean `make signoff` stopped at the top's ECO, before any sign-off
+  of the top.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
 top-fix (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
@@ -132,7 +144,7 @@ Other targets:
 | `make top` | the top from RTL to GDS, reading the tile's views, with its netlist and SPEF for flat timing |
 | `make top-fix` | the top's post-route round on the ECO's database, which `make top` runs before the final stage |
 | `make top-power-sources` | the supply bumps in `signoff/ustka_attn.toml`, from the top's grid |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, then `make checks-signoff` and `make formal` |
+| `make signoff` | the tile from RTL to GDS and its views; then the tile's whole sign-off run and `make formal` beside the top's build to GDS; then the top's whole sign-off run and `make checks-signoff` |
 | `make checks-signoff` | every own check on both levels' final databases; starts no flow stage |
 | `make check-flat-timing` | flat timing of both levels in sta, func and shift at ss, tt and ff |
 | `make check-flat-compare` | the ten worst flat paths of each mode and corner beside the sign-off figures |
