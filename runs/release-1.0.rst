@@ -97,11 +97,12 @@ The ECO before its route
 ------------------------
 
 On the route stage's SPEF, the ECO started from setup met at SS and hold -9.2 ps at FF (87.4 ps in all), with
-354 pins over the slew limit. Its repair resized 458 cells and added 53 buffers for slew (repair_design), sized
-up 345 drivers in four passes, which left 9 pins, and added 529 hold buffers for 493 endpoints; 8 pins stayed
-over the slew limit. Legalization locked 41,056 cells, and 2,652 nets changed or moved. The global route's
-incremental end had already taken up the wires of those nets ("wires of 0 changed nets taken up"), and the
-wires of 44 nets at the route stage's 71 violations were taken up as well.
+354 pins over the slew limit. Its repair resized 458 cells and added 53 buffers for slew (repair_design),
+sized up 345 drivers in four passes, which left 9 pins, and added 529 hold buffers for the 493 endpoints under
+its hold margin (the worst, -9.2 ps, into the K SRAM); 8 pins stayed over the slew limit. Legalization locked
+41,056 cells, and 2,652 nets changed or moved. No changed net had a wire left when the ECO came to take them
+up ("wires of 0 changed nets taken up", after the repair and the incremental global route), and the wires of
+44 nets at the route stage's 71 violations were taken up as well.
 
 The stop
 --------
@@ -123,8 +124,126 @@ The resumed ECO
 
 The repair gave the same counts as the first run. The route stopped on the same pin at the same point
 (6.4 minutes into the first pass, 16,263 violations at 50%), and ``reroute_detailed`` took up the wires of
-the five nets on ``query_valid$_SDFF_PN0_`` and routed again. The second run went past that point and ended
-its first pass with 51,904 violations, against 35,301 in the first pass of the route stage's full route; its
-first tenth of the die read 21,750, against 3,672 in the stopped run, so the stopped run's markers are
-counted again. With 2,652 nets changed, spread over the die, the incremental route is as large as a full
-one.
+the five nets on ``query_valid$_SDFF_PN0_`` and routed again in the same session. The second route went past
+that point. Its first tenth of the die read 21,750 violations, against 3,672 in the stopped route, so it
+counts the stopped route's 16,263 markers again; less those, its first pass found about 35,600, as many as
+the route stage's full route (35,301). The violation count after each pass, with the pass time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ECO, incremental route of 2,652 nets (minutes)
+     - Route stage, full route, for comparison
+   * - 0
+     - 51,904 (13.8)
+     - 35,301
+   * - 1
+     - 24,003 (15.3)
+     - 12,041
+   * - 2
+     - 22,513 (4.1)
+     - 10,609
+   * - 3
+     - 21,027 (8.3)
+     - 2,697
+   * - 4
+     - 20,243 (8.6)
+     - 1,146
+
+The violations after pass 4 are mostly shorts (9,983, on M2 to M7 and their cuts) and end-of-line keep-outs
+(6,310). The full route fell by a factor of ten between its second and fifth passes, and this one by 16%.
+Whether the stopped route left state in the router that the second one inherits, or whether an incremental
+route of 2,652 nets spread over the die converges this slowly anyway, was not found out: the ECO's database
+before its route is not saved, and a test of either needs a run of its own. The route went on (see below).
+
+Static drop with the M6 pair, estimated
+---------------------------------------
+
+The top's sign-off was not reached, so the drop of the grid with the station-row M6 pair has no sign-off
+figure. The solver scripts that sign-off wrote for run top-fix were run in a scratch folder on this build's
+databases, with run top-fix's power cell by cell (384.9 mW in all; the cells of this build that carry a figure
+by name hold 382.8 mW at the clock tree and 384.1 mW at the route stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - VDD
+     - VSS
+   * - run top-fix, final (sign-off)
+     - 2.028%
+     - 2.163%
+   * - this build, clock tree
+     - 1.867%
+     - 1.758%
+   * - this build, route stage
+     - 1.901% (13.3 mV, at x 158.4, y 216.3 um, between two SRAMs)
+     - 1.723% (12.1 mV, at x 39.2, y 267.3 um)
+
+The limit is 2%. VSS is still worst in the station rows under tile row 2, but at x 39 um, west of the pair
+(x 113.6 to 318.8 um), and VDD is now worst beside the SRAMs, 0.1% under the limit. The ECO and fix stages add cells, so the figure of the final layout may be higher.
+
+
+Flow time
+---------
+
+Measured in this build and in runs top-resist and top-fix, at the thread counts above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - Run
+   * - tile, RTL to views
+     - 15
+     - this build
+   * - tile sign-off run, proofs (beside the top)
+     - 17, 8
+     - this build
+   * - top, synthesis to clock tree
+     - 8
+     - this build
+   * - top, global route with its two repair rounds
+     - 110
+     - this build
+   * - top, route stage (ten passes)
+     - 75
+     - this build
+   * - top, ECO with a full reroute (its fallback)
+     - 121
+     - top-resist
+   * - top, post-route round (fix) on 140 nets
+     - 81
+     - top-fix
+   * - top sign-off run, own checks
+     - 35, 13
+     - top-fix
+
+So a clean ``make signoff`` takes about 7.7 hours with the ECO's full reroute and the final stage (4 minutes),
+of which the top's build is 6.6. The ECO's incremental route would save time only if it closed within about an
+hour; in this build it had not closed after five passes and 50 minutes. The ECO changes 2,652 nets because the
+route stage's wires break what global route estimated as met: hold -9.2 ps at FF (worst into the K and Q
+SRAMs, 87.4 ps in all) with 493 endpoints under the ECO's hold margin, and 354 pins over the slew limit at SS,
+on the route stage's SPEF.
+
+Not run
+-------
+
+- The top's whole sign-off run, ``signoff run signoff/ustka_attn.toml --release``, ``make checks-signoff``
+  and ``make handoff``: none was reached. The top's figures in the README stay those of run top-fix.
+- The fix and final stages on this build's ECO.
+- ``make tile-slack`` on this build: the tile's databases are those of run tile-hold16, whose table
+  ``runs/tile-slack.rst`` already gives.
+
+Left open
+---------
+
+- A clean ``make signoff`` that ends. It needs the top's post-route change to be small enough to route
+  incrementally, as the fix stage's 140 nets were (2,889 violations to 0 in 76 minutes): the gap between the
+  global-route estimate and the routed wires for hold (worst into the SRAMs) and for slew, which the ECO
+  now repairs on 2,652 nets, is the first thing to close.
+- The DRT-1231 rerun in the same session has not been shown to lead to a clean route.
+- Static drop and slew have no sign-off figure for a layout with the grid pair.
+
