@@ -150,12 +150,22 @@ the route stage's full route (35,301). The violation count after each pass, with
    * - 4
      - 20,243 (8.6)
      - 1,146
+   * - 5
+     - 19,975 (8.0)
+     - 471
+   * - 6
+     - 19,647 (5.8)
+     - 354
+   * - 7
+     - 19,542 (5.5)
+     - 278
 
 The violations after pass 4 are mostly shorts (9,983, on M2 to M7 and their cuts) and end-of-line keep-outs
-(6,310). The full route fell by a factor of ten between its second and fifth passes, and this one by 16%.
-Whether the stopped route left state in the router that the second one inherits, or whether an incremental
-route of 2,652 nets spread over the die converges this slowly anyway, was not found out: the ECO's database
-before its route is not saved, and a test of either needs a run of its own. The route went on (see below).
+(6,310). The full route fell by a factor of ten between its second and fifth passes, and this one by 16%, and
+by 3.5% over the next three. Whether the stopped route left state in the router that the second one inherits,
+or whether an incremental route of 2,652 nets spread over the die converges this slowly anyway, was not found
+out: the ECO's database before its route is not saved, and a test of either needs a run of its own. The ECO
+was stopped at 09:50, in its ninth pass, to give its threads to the trial below.
 
 Static drop with the M6 pair, estimated
 ---------------------------------------
@@ -223,17 +233,17 @@ Measured in this build and in runs top-resist and top-fix, at the thread counts 
 
 So a clean ``make signoff`` takes about 7.7 hours with the ECO's full reroute and the final stage (4 minutes),
 of which the top's build is 6.6. The ECO's incremental route would save time only if it closed within about an
-hour; in this build it had not closed after five passes and 50 minutes. The ECO changes 2,652 nets because the
-route stage's wires break what global route estimated as met: hold -9.2 ps at FF (worst into the K and Q
-SRAMs, 87.4 ps in all) with 493 endpoints under the ECO's hold margin, and 354 pins over the slew limit at SS,
-on the route stage's SPEF.
+hour; in this build it had 19,542 violations left after eight passes and 69 minutes. The ECO changes 2,652
+nets because the route stage's wires break what global route estimated as met: hold -9.2 ps at FF (worst into
+the K and Q SRAMs, 87.4 ps in all) with 493 endpoints under the ECO's hold margin, and 354 pins over the slew
+limit at SS, on the route stage's SPEF.
 
 Not run
 -------
 
 - The top's whole sign-off run, ``signoff run signoff/ustka_attn.toml --release``, ``make checks-signoff``
   and ``make handoff``: none was reached. The top's figures in the README stay those of run top-fix.
-- The fix and final stages on this build's ECO.
+- The rest of the resumed ECO (stopped in its ninth pass), and the fix and final stages after it.
 - ``make tile-slack`` on this build: the tile's databases are those of run tile-hold16, whose table
   ``runs/tile-slack.rst`` already gives.
 
@@ -247,3 +257,71 @@ Left open
 - The DRT-1231 rerun in the same session has not been shown to lead to a clean route.
 - Static drop and slew have no sign-off figure for a layout with the grid pair.
 
+
+Trial: the ECO with the hold margin only where it was measured
+--------------------------------------------------------------
+
+The flow repairs hold to 12 ps, a margin that the specification derives from the difference between flat
+timing and the tiles' views into and inside the tiles (Hold margins). On the route stage's SPEF at FF, 483
+endpoints of this build are under 12 ps (a session on the route stage's database, ``find_timing_paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - below 0 ps
+     - 0 to 2 ps
+     - 2 to 6 ps
+     - 6 to 12 ps
+   * - SRAM inputs
+     - 20
+     - 17
+     - 49
+     - 191
+   * - top flops, D
+     -
+     -
+     - 5
+     - 30
+   * - top flops, SI
+     - 5
+     - 4
+     - 19
+     - 140
+   * - tile inputs
+     -
+     -
+     -
+     - 3
+
+Only 3 of them are tile inputs, where the views and flat timing differ. The ECO's repair was run again in a
+scratch folder, on copies of the route stage's database and SPEF, with 10 ps of hold uncertainty on the
+sixteen tiles' clock pins and a 2 ps margin everywhere (the margin of the fix stage), so that tile inputs
+keep 12 ps and other endpoints get 2 ps. The repair without the change gave the release build's figures
+again, to the buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO repair
+     - Hold endpoints repaired
+     - Hold buffers
+     - Nets changed or moved
+   * - 12 ps everywhere (the flow)
+     - 493
+     - 529
+     - 2,652
+   * - 12 ps into the tiles, 2 ps elsewhere
+     - 48
+     - 62
+     - 1,785
+
+The rest of the change is the slew repair (repair_design resized 458 cells and added 53 buffers; 345 drivers
+were sized up), the same in both. The trial's route stopped with DRT-1231 on the same pin at the same point
+(15,070 violations at 50% of the first pass), and after the rerun its first pass read 49,144, against 51,904
+with the flow's margin. So the number of changed nets is not what makes the ECO's route this large.
+
+A copy of the ECO's repair that printed the cell's surroundings before the repair and after legalization found
+``query_valid$_SDFF_PN0_``, the fourteen cells within 1 um of it in its row and the rows above and below, and
+the wires of its five nets the same at both points. The ECO does not change that pin's surroundings, and the
+route stage routed it; why the router then finds no access point there was not found out.
