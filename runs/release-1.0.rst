@@ -254,7 +254,11 @@ Left open
   incrementally, as the fix stage's 140 nets were (2,889 violations to 0 in 76 minutes): the gap between the
   global-route estimate and the routed wires for hold (worst into the SRAMs) and for slew, which the ECO
   now repairs on 2,652 nets, is the first thing to close.
-- The DRT-1231 rerun in the same session has not been shown to lead to a clean route.
+- DRT-1231 on ``query_valid$_SDFF_PN0_/D`` meets any detailed route of this build's routed database in a new
+  session, with or without the ECO's changes. The rerun in the same session gets past it, but has not been
+  shown to lead to a clean route; the fix stage would meet the same error.
+- The trial's hold margin (12 ps into the tiles, 2 ps elsewhere) is measured on the ECO's repair only, and is
+  not in the flow.
 - Static drop and slew have no sign-off figure for a layout with the grid pair.
 
 
@@ -317,11 +321,15 @@ again, to the buffer:
      - 1,785
 
 The rest of the change is the slew repair (repair_design resized 458 cells and added 53 buffers; 345 drivers
-were sized up), the same in both. The trial's route stopped with DRT-1231 on the same pin at the same point
-(15,070 violations at 50% of the first pass), and after the rerun its first pass read 49,144, against 51,904
-with the flow's margin. So the number of changed nets is not what makes the ECO's route this large.
+were sized up), the same in both. The trial's route stopped with DRT-1231 on the same pin at the same point (15,070 violations at 50% of the
+first pass), and after the rerun its passes read 49,144, 22,211, 20,885, 19,602 and 18,833, against 51,904,
+24,003, 22,513, 21,027 and 20,243 with the flow's margin. So the number of changed nets is not what makes the
+ECO's route this large.
 
 A copy of the ECO's repair that printed the cell's surroundings before the repair and after legalization found
 ``query_valid$_SDFF_PN0_``, the fourteen cells within 1 um of it in its row and the rows above and below, and
 the wires of its five nets the same at both points. The ECO does not change that pin's surroundings, and the
-route stage routed it; why the router then finds no access point there was not found out.
+route stage routed it. A detailed route of the route stage's database with nothing changed, in a session of
+its own (three threads, one pass), stopped the same way: 131 violations at 50% of the die, then DRT-1231 on
+the same pin. So any detailed route of this routed database in a new session meets the error, whatever the ECO
+changes; why the router finds no access point there was not found out.

@@ -43,7 +43,9 @@ routed tile alone is in `runs/attn_tile.png`.
     after the start, and `make signoff` ended there. The top's sign-off run, `make checks-signoff` and the
     hand-off views were not reached.
   - Commit 6f7d507 routes again on DRT-1231 with the wires of the named pins' nets taken up. The build was
-    resumed at the ECO with it; that is not a clean run.
+    resumed at the ECO with it (not a clean run): the rerun went past the pin, but its route read 19,542
+    violations after eight passes, where the route stage's full route read 278, and it was stopped. With
+    this flow a clean `make signoff` takes about 7.7 hours (runs/release-1.0.rst, Flow time).
   - On the release build's clock-tree database, the drop solver script that sign-off writes read 1.867% on
     VDD and 1.758% on VSS, within the 2%. That is an estimate from a scratch session, not a sign-off figure.
     No sign-off run has measured the drop of a layout with the pair, and ir stays in `signoff/pending`.
