@@ -2,7 +2,8 @@ release-1.0: one clean make signoff of both levels
 ==================================================
 
 This record is of the release build: ``make signoff`` run once in a fresh clone of the repository with an
-empty ``build/``, followed by the hand-off views and ``signoff run --release`` on both configurations.
+empty ``build/``, to be followed by the hand-off views and ``signoff run --release`` on both configurations.
+It stopped in the top's ECO, so release 1.0 was not made; the tile's part ended and is recorded in full.
 
 The run
 -------
