@@ -561,10 +561,17 @@ the flow's own timing and the tile's views miss against sign-off and flat timing
   sign-off. Flat timing of run top-grid read hold inside the tiles within 1.2 ps of the tile's sign-off on
   every lane whose clock pin stands within 42 um of its driver (lanes 4 to 10 and 14). The outer lanes read
   up to 22.9 ps worse, which is the top's clock feed and not a tile margin (runs/top-query).
-- The top repairs to 12 ps. On the same lanes, flat timing read hold into the tiles at most 11.3 ps worse than
-  the tiles' views (run top-grid), because the views are written at 0 ps of clock and data slew. The ECO of
-  run top-grid repaired to 30 ps, which added 11,713 hold buffers and did not cover the outer lanes either
-  (33.1 ps), so it repairs to the same 12 ps.
+- The top repairs to 12 ps into the tiles. On the same lanes, flat timing read hold into the tiles at most
+  11.3 ps worse than the tiles' views (run top-grid), because the views are written at 0 ps of clock and data
+  slew. The ECO of run top-grid repaired to 30 ps, which added 11,713 hold buffers and did not cover the outer
+  lanes either (33.1 ps), so it repairs to the same 12 ps.
+- Global route repairs every endpoint to those 12 ps, since its wires are estimates: on the route stage's
+  extracted wires of the release build, 483 endpoints at FF stood under 12 ps all the same (runs/release-1.0).
+- The ECO times the route stage's extracted wires. There, paths that end at an SRAM or a top register are
+  timed with the same cells, SRAM models and wires as in sign-off and flat timing, which run top-resist read
+  to 0.1 ps of each other, so they get the post-route round's 2 ps. Paths into a tile keep the 12 ps, as 2 ps
+  of margin and 10 ps more hold uncertainty at the tiles' clock pins. At 12 ps everywhere, 480 of the 483
+  endpoints were SRAM inputs and top registers, and the ECO added 529 hold buffers (runs/release-1.0).
 
 - The post-route round repairs setup and hold to 2 ps. It times the wires that sign-off extracts, with the
   same extractor and rules, and run top-resist read the same figures as sign-off to 0.1 ps. The 2 ps cover the

@@ -33,9 +33,11 @@ $(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
 $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_route.spef flow/ustka_attn/eco.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_route.spef $(TOP)/reports/7_route_drc.rpt flow/ustka_attn/eco.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+$(TOP)/eco_route.md5: $(TOP)/7_eco_placed.odb FORCE
+	@flow/lib/stamp $@ $< flow/ustka_attn/eco_route.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/fix.md5: $(TOP)/7_eco.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/final.md5: $(TOP)/7_fix.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
 
@@ -55,10 +57,15 @@ $(TOP)/6_groute.odb: $(TOP)/groute.md5
 	@$(TOP_RUN) $(TOP)/logs/6_groute.log $(TOP_OPENROAD) flow/ustka_attn/groute.tcl
 $(TOP)/7_route.odb: $(TOP)/droute.md5
 	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/route.tcl
-$(TOP)/7_eco.odb: $(TOP)/eco.md5
-	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_eco.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/eco.tcl
+$(TOP)/7_eco_placed.odb: $(TOP)/eco.md5
+	@$(TOP_RUN) $(TOP)/logs/7_eco.log $(TOP_OPENROAD) flow/ustka_attn/eco.tcl
+# A routing stage that finds a pin without access is run again in a new session (flow/ustka_attn/reroute.tcl).
+$(TOP)/7_eco.odb: $(TOP)/eco_route.md5
+	@BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=12 flow/lib/reroute $(TOP)/reports/eco_noaccess.txt \
+	  $(TOP)/logs/7_eco_route.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/eco_route.tcl
 $(TOP)/7_fix.odb: $(TOP)/fix.md5
-	@$(TOP_ROUTE_RUN) $(TOP)/logs/7_fix.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/fix.tcl
+	@BLOCK_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_THREADS=12 flow/lib/reroute $(TOP)/reports/fix_noaccess.txt \
+	  $(TOP)/logs/7_fix.log $(TOP_ROUTE_OPENROAD) flow/ustka_attn/fix.tcl
 $(TOP)/8_final.odb: $(TOP)/final.md5
 	@$(TOP_RUN) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/ustka_attn/final.tcl
 	@$(TOP_RUN) $(TOP)/logs/8_stream.log env STREAM_MACROS="$(TOP_STREAM_MACROS)" STREAM_LEFS="$(TOP_STREAM_LEFS)" STREAM_BLACK_BOXES="fakeram*" $(PYTHON_EXE) flow/lib/stream.py \

@@ -2,8 +2,10 @@ source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 source flow/ustka_attn/reroute.tcl
 
-# ECO on the routed top: timing is read on extracted wires, setup and hold misses are repaired, and only the nets
-# whose pins changed or moved are routed again. The round also clears what detailed routing left.
+# ECO on the routed top: timing is read on extracted wires, and slew, setup and hold misses are repaired. The wires
+# of the nets that the repair changed and of the nets at the route stage's violations are taken up, and the
+# database is saved for the ECO's route (eco_route.tcl), which routes them in a session of its own. The route
+# stage's other wires are kept.
 open_stage $block_dir/7_route.odb {ss ff}
 read_macro_libraries {ss ff}
 set_flow_rc
@@ -12,58 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $block_dir/reports
 
-# The technology LEF gives the cuts no resistance, so extraction would leave every via out. They get the
-# platform's figures from its setRC.tcl, and V9 that of V8. The extracted wires are read into each corner.
-proc extract_wires {spef} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # From the ECO onward, the functional mode's exceptions for the scan inputs are read as well.
 proc read_timing {} {
   set ::clock_tree_built 1
   read_constraints $::func_sdc
   read_constraints [file rootname $::func_sdc].scan.sdc
   free_scan_enable $::scan_enable
-}
-
-# The signal nets that a router report names, from its "srcs:" lines (one marker a violation, each with its
-# sources). A report whose markers do not each have one line of sources is an error.
-proc report_nets {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set markers [regexp -all -line {^\s*violation type:} $text]
-  set names {}
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach token [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $token]} {
-        # The report writes a name as the database holds it, bus brackets escaped.
-        set name [string range $token 4 end]
-        if {[set net [[ord::get_db_block] findNet $name]] eq "NULL"} {
-          error "$report names net $name, which the database does not have"
-        }
-        if {[$net getSigType] ni {POWER GROUND}} {
-          dict set names $name 1
-        }
-      }
-    }
-  }
-  set sourced [regexp -all -line {^\s*srcs:} $text]
-  if {$sourced != $markers} {
-    error "$report has $markers violations and $sourced lists of sources"
-  }
-  if {$markers && ![dict size $names]} {
-    puts "eco: the $markers violations in $report name no signal net"
-  }
-  return [list $markers [dict keys $names]]
 }
 
 # The route stage's violations, from its report. Their nets' wires are taken up with the ECO's changed nets.
@@ -185,7 +141,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_design
 upsize_slew_drivers 4
-repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
+# Hold is repaired to the flow margin only where the tiles' views meet the top's wires. Flat timing read hold
+# into the tiles up to 11.3 ps worse than the views (run top-grid), so a tile's clock pins get the SDC's hold
+# uncertainty plus 10 ps, and with the 2 ps margin every tile input is held as before, to 12 ps beyond the SDC.
+# Paths into the SRAMs and the top's registers are timed with the same cells, the same SRAM models and the
+# same extracted wires in sign-off and flat timing (run top-resist read both to 0.1 ps), so they keep 2 ps for
+# the wires that the ECO routes again. At 12 ps everywhere, 480 of the route stage's 483 endpoints under the
+# margin at FF were SRAM inputs and top registers, and the repair added 529 hold buffers (runs/release-1.0).
+set eco_hold_margin 2
+set stream [open $func_sdc]
+set sdc_text [read $stream]
+close $stream
+if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[all_clocks\]} $sdc_text -> sdc_hold_uncertainty]} {
+  error "$func_sdc sets no hold uncertainty on all clocks"
+}
+set tile_hold_uncertainty [expr {$sdc_hold_uncertainty + $hold_margin - $eco_hold_margin}]
+set tile_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==attn_tile"] -filter "name==core_clk"]
+if {[llength $tile_clock_pins] != 16} {
+  error "eco: [llength $tile_clock_pins] tile clock pins, where the top has 16 tiles"
+}
+puts "eco: hold repaired to $eco_hold_margin ps beyond the SDC, and the 16 tiles' clock pins get\
+  $tile_hold_uncertainty ps of hold uncertainty in place of $sdc_hold_uncertainty"
+set_clock_uncertainty -hold $tile_hold_uncertainty $tile_clock_pins
+repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_vt_swap
+unset_clock_uncertainty -hold $tile_clock_pins
 
 # Hold buffers on long nets left 435 pins over the slew limit at SS, worst 591.6 ps at a hold buffer's input
 # (run top-grid), so slew and capacitance are repaired again after hold, and the drivers of what is left grow.
@@ -233,89 +212,20 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
-# ROUTE
-# Only the changed nets' wires are taken up. Every earlier trial of this, from run top-remap on, had extracted
-# the routed top first in the same session, and extraction takes the router's patches out of the wires: the
-# detailed route then found a violation at every patch (484,265 in the first tenth of the die, against 22 on
-# the same database unextracted, run top-fix). The ECO used to take up every wire and route the top again in
-# full (117.5 minutes in run top-resist), which gave back the setup and hold that its repair had won.
-set ripped 0
+# WIRES TAKEN UP
+# In the release build every one of the 2,652 changed nets had lost its wires by this point, with its pins'
+# changes; any left are taken up here. The nets at the route stage's violations are routed again too, since a
+# violation that the route stage's last passes could not mend was seen to hold for 38 passes (run top-resist).
+set changed {}
 foreach name [dict keys $after] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr ripped
-  }
+  lappend changed $name
 }
-puts "eco: wires of $ripped changed nets taken up"
-# The nets at the route stage's violations are routed again too (a violation that the route stage's last
-# passes could not mend was seen to hold for 38 passes in run top-resist).
-set ripped_marked 0
-foreach name $route_violation_nets {
-  if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr ripped_marked
-  }
-}
-puts "eco: wires of $ripped_marked nets at the route stage's violations taken up"
-set started [clock seconds]
-reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
-if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
-  error "the ECO's detailed route gave no violation count"
-}
-puts [format "eco: incremental detailed route took %.1f minutes, %d violations left" \
-  [expr {([clock seconds] - $started) / 60.0}] $violations]
-
-# Should the incremental route not close, the wires of the nets at its violations are taken up and routed
-# once more, as for a pin without access (DRT-1231) on untouched nets.
-if {$violations} {
-  lassign [report_nets $block_dir/reports/7_eco_drc.rpt] markers marked
-  set destroyed 0
-  foreach name $marked {
-    if {[set wire [[[ord::get_db_block] findNet $name] getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets at $markers violations taken up"
-  set started [clock seconds]
-  reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
-  if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
-    error "the ECO's detailed route gave no violation count"
-  }
-  puts [format "eco: second incremental detailed route took %.1f minutes, %d violations left" \
-    [expr {([clock seconds] - $started) / 60.0}] $violations]
-}
-# Should that not close either, every signal wire is taken up and the top is routed again in full, as the ECO
-# did up to run top-resist.
-if {$violations} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed nets taken up for a full route"
-  set started [clock seconds]
-  reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
-    error "the ECO's detailed route gave no violation count"
-  }
-  puts [format "eco: full detailed route took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
-}
-# The database is kept whatever the count, and sign-off's routing check judges it.
-puts "eco: detailed route left $violations violations"
+puts "eco: wires of [take_up_wires $changed] of the [llength $changed] changed nets taken up"
+puts "eco: wires of [take_up_wires $route_violation_nets] nets at the route stage's violations taken up"
 
 # CHECKS
 check_supplies
 check_macros
 check_vt_share $slvt_limit
-save_stage $block_dir/7_eco.odb
-
-# Timing after the round, on the new wires.
-extract_wires $block_dir/7_eco.spef
-read_timing
-check_constraints
-report_stage 7_eco
+save_stage $block_dir/7_eco_placed.odb

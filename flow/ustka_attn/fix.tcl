@@ -276,14 +276,11 @@ foreach name [dict keys $after] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   lappend changed [$block findNet $name]
 }
-set ripped 0
+set changed_names {}
 foreach net $changed {
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr ripped
-  }
+  lappend changed_names [$net getName]
 }
-puts "fix: [llength $changed] nets changed, wires of $ripped taken up"
+puts "fix: [llength $changed] nets changed, wires of [take_up_wires $changed_names] taken up"
 # The ECO's incremental route put its repeaters' nets on M2 and M3 round the tiles, up to 220 um for a 124 um
 # span, where they read up to 494 ps of slew. The changed nets are routed here with the layers' resistance weighed.
 global_route -end_incremental -resistance_aware -allow_congestion \
@@ -295,8 +292,9 @@ if {[info exists ::env(FIX_DRY_RUN)]} {
 }
 
 # ROUTE
-# A round that changed no net keeps the ECO's wires, which sign-off's routing check judges.
-if {$ripped} {
+# A round that changed no net keeps the ECO's wires, which sign-off's routing check judges. The count is of the
+# changed nets, since a net loses its wires in the database when a pin is connected to it or taken off it.
+if {[llength $changed]} {
   set started [clock seconds]
   reroute_detailed fix -output_drc $block_dir/reports/7_fix_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
