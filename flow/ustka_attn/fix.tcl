@@ -140,6 +140,60 @@ proc upsize_slew_drivers {passes} {
   puts "fix: [sta::max_slew_violation_count] pins over the slew limit after $resized resizes"
 }
 
+# A net whose slew stays over the limit with the largest driver of its kind is long: in run top-fix the 21 pins
+# left were the normalizer's row_acc AO221x2 nets, BUFx24 nets of 120 to 150 um, and station inverters that
+# drive two tiles of a column 87 um apart. Such a net gets a buffer between its driver and its far loads, those
+# more than a third of the span from the driver, at 45% of the way to their centre. Tried in a scratch session on
+# run top-fix's ECO database, buffers so placed left no pin over the limit on global-route wires. Clock nets and
+# nets driven by a macro or a port are left alone.
+proc split_slew_nets {} {
+  set block [ord::get_db_block]
+  # The nets are gathered first, since a pin that a buffer takes over is on a new net.
+  set nets {}
+  foreach name [slew_violators] {
+    set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {[$db_net getSigType] ne "CLOCK"} {
+      dict set nets [$db_net getName] $db_net
+    }
+  }
+  set split 0
+  dict for {net_name db_net} $nets {
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] - dx dy
+    set loads {}
+    set far 0
+    foreach iterm [$db_net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $iterm $x $y $distance]
+      set far [expr {max($far, $distance)}]
+    }
+    set moved {}
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if {$distance > $far / 3.0} {
+        lappend moved [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {![llength $moved]} continue
+    set dbu [$block getDbUnitsPerMicron]
+    set bx [expr {($dx + 0.45 * ($sx / [llength $moved] - $dx)) / double($dbu)}]
+    set by [expr {($dy + 0.45 * ($sy / [llength $moved] - $dy)) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $moved -location [list $bx $by] \
+      -buffer_name fix_slew_buf_$split -net_name fix_slew_net_$split
+    puts [format "fix: net %s, %.0f um from its driver, %d of %d loads behind fix_slew_buf_%d at (%.1f, %.1f)" \
+      [$db_net getName] [expr {$far / double($dbu)}] [llength $moved] [llength $loads] $split $bx $by]
+    incr split
+  }
+  puts "fix: $split nets split by a buffer"
+}
+
 # ROUND START
 # Fill comes out so that new and larger cells find room, and the incremental global route starts before the
 # netlist changes, so that it sees every net that they touch.
@@ -232,6 +286,7 @@ repair_timing -setup -sequence vt_swap -setup_margin $fix_margin -skip_last_gasp
 upsize_slew_drivers 4
 repair_design
 upsize_slew_drivers 4
+split_slew_nets
 repair_timing -hold -hold_margin $fix_margin
 repair_design
 upsize_slew_drivers 4
