@@ -348,8 +348,16 @@ if {[info exists ::env(FIX_DRY_RUN)]} {
 
 # ROUTE
 # A round that changed no net keeps the ECO's wires, which sign-off's routing check judges. The count is of the
-# changed nets, since a net loses its wires in the database when a pin is connected to it or taken off it.
+# changed nets, not of the wires taken up: in the release build every net that the ECO changed had lost its
+# wires before the ECO came to take them up.
 if {[llength $changed]} {
+  # A pin that the ECO's route found without access (DRT-1231) had met every detailed route of the routed top in
+  # a new session (runs/release-1.0), so its cell's nets are routed again here before the router meets it.
+  if {[llength [set carried [noted_pins eco]]]} {
+    set nets [cell_nets $carried]
+    puts "fix: pins that the ECO's route noted without access: [join $carried {, }]; wires of\
+      [take_up_wires $nets] of their cells' [llength $nets] nets taken up"
+  }
   set started [clock seconds]
   reroute_detailed fix -output_drc $block_dir/reports/7_fix_drc.rpt -droute_end_iter 64 -verbose 1
   if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
