@@ -301,9 +301,12 @@ endpoints of this build are under 12 ps (a session on the route stage's database
 
 Only 3 of them are tile inputs, where the views and flat timing differ. The ECO's repair was run again in a
 scratch folder, on copies of the route stage's database and SPEF, with 10 ps of hold uncertainty on the
-sixteen tiles' clock pins and a 2 ps margin everywhere (the margin of the fix stage), so that tile inputs
-keep 12 ps and other endpoints get 2 ps. The repair without the change gave the release build's figures
-again, to the buffer:
+sixteen tiles' clock pins and a 2 ps margin everywhere (the margin of the fix stage). The aim was that tile
+inputs keep 12 ps and other endpoints get 2 ps. A later session on the same database showed that a clock
+pin's uncertainty replaces the SDC's 8 ps rather than adding to it (a hold path into a tile read 8.00 ps of
+uncertainty, 18.00 with 18 ps set on the pin, and 8.00 again once it was unset), so this trial held tile inputs
+to 10 + 2 ps and not to 8 + 12 ps; the flow, from commit ebfe55a, sets 18 ps. The repair without the change
+gave the release build's figures again, to the buffer:
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,7 @@ again, to the buffer:
      - 493
      - 529
      - 2,652
-   * - 12 ps into the tiles, 2 ps elsewhere
+   * - 10 + 2 ps into the tiles, 2 ps elsewhere (trial)
      - 48
      - 62
      - 1,785
