@@ -450,7 +450,8 @@ Run top-fix, run top-resist's database taken through the post-route round, is th
 sign-off, and it is not signed off (runs/top-fix.rst): static drop and slew are open. The hand-off views of the
 top in a build of the current commit therefore come from an unsigned layout. The one clean ``make signoff``
 so far (runs/release-1.0.rst) rebuilt and signed off the tile, and stopped in the top's ECO before any
-sign-off of the top, so no release has been made.
+sign-off of the top. Run again at commit ebfe55a, the ECO's route ended with 10 violations at the tiles' edges
+and was stopped in its fallback, so no release has been made.
 
 .. list-table::
    :header-rows: 1

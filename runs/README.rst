@@ -164,3 +164,24 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 71 (route stage)
      - 6,215.1 (global route)
+   * - release-1.0, ECO of ebfe55a
+     - ustka_attn
+     - the release build's ECO again, in two sessions with the DRT-1231 restart and the hold margin by class:
+       81 hold buffers, 1,818 nets changed; incremental route 32,159 to 6 violations in 121.7 min, then 10
+       after a second route, all M2 spacing at tile edges; stopped in the full-route fallback
+     - met (ECO repair)
+     -
+     - +2.2 (ECO repair)
+     -
+     - 10 (ECO route)
+     -
+   * - eco-route
+     - ustka_attn
+     - probes of the ECO's detailed route on the release build's databases (fill, incremental global route,
+       taken-up nets, cells changed), and the global-route estimate against the routed wires by endpoint class
+     -
+     -
+     -
+     -
+     -
+     -

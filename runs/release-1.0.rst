@@ -3,7 +3,9 @@ release-1.0: one clean make signoff of both levels
 
 This record is of the release build: ``make signoff`` run once in a fresh clone of the repository with an
 empty ``build/``, to be followed by the hand-off views and ``signoff run --release`` on both configurations.
-It stopped in the top's ECO, so release 1.0 was not made; the tile's part ended and is recorded in full.
+It stopped in the top's ECO, so release 1.0 was not made; the tile's part ended and is recorded in full. The
+ECO was run again on the same build at commit ebfe55a (section The ECO at commit ebfe55a); its route did not
+close either, and no top sign-off was reached.
 
 The run
 -------
@@ -168,6 +170,43 @@ or whether an incremental route of 2,652 nets spread over the die converges this
 out: the ECO's database before its route is not saved, and a test of either needs a run of its own. The ECO
 was stopped at 09:50, in its ninth pass, to give its threads to the trial below.
 
+The ECO at commit ebfe55a
+-------------------------
+
+Commit ebfe55a splits the ECO into a repair stage and a route stage of its own, repairs hold to 2 ps beyond
+the SDC with the tiles' clock pins at 18 ps of hold uncertainty (so tile inputs keep their 20 ps), and, on
+DRT-1231, ends the stage and starts it again in a new session with the named cell's nets taken up
+(runs/eco-route). In the release clone, moved to that commit, ``make top-eco`` at 12:33 redid only the ECO:
+the stamps of every earlier stage were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - At its end
+   * - ECO repair
+     - 2.1
+     - 64 hold endpoints, 81 hold buffers; 8 slew pins left; 1,818 nets changed or moved
+   * - ECO route, first session
+     - 12.1
+     - DRT-1231 on ``query_valid$_SDFF_PN0_/D`` at 50% of the first pass; pin noted, status 3
+   * - ECO route, second session, incremental route (24 passes)
+     - 121.7
+     - 6 violations, all M2 spacing between a top net and a tile's obstruction at its west edge
+   * - the same session, second incremental route (24 passes)
+     - 37.8
+     - 10 violations, of the same kind
+   * - the same session, full reroute (fallback)
+     - stopped
+     - stopped by hand at 15:27; no database saved
+
+The DRT-1231 restart worked as planned, and the first incremental route went from 32,159 violations to 6. What
+it left are M2 wires that end 13 nm short of a tile's obstruction in the 1.08 um strip that the tile's
+abstract leaves open along its edges; the floorplan now obstructs the whole tile outline on M1 to M4 (runs/
+eco-route). The ECO was stopped in its fallback, since a full reroute (about two hours) and the post-route
+round after it could not end before the session did.
+
 Static drop with the M6 pair, estimated
 ---------------------------------------
 
@@ -245,6 +284,8 @@ Not run
 - The top's whole sign-off run, ``signoff run signoff/ustka_attn.toml --release``, ``make checks-signoff``
   and ``make handoff``: none was reached. The top's figures in the README stay those of run top-fix.
 - The rest of the resumed ECO (stopped in its ninth pass), and the fix and final stages after it.
+- The ECO of commit ebfe55a past its second incremental route (stopped in the fallback's full route), and
+  the fix and final stages after it.
 - ``make tile-slack`` on this build: the tile's databases are those of run tile-hold16, whose table
   ``runs/tile-slack.rst`` already gives.
 
@@ -256,10 +297,12 @@ Left open
   global-route estimate and the routed wires for hold (worst into the SRAMs) and for slew, which the ECO
   now repairs on 2,652 nets, is the first thing to close.
 - DRT-1231 on ``query_valid$_SDFF_PN0_/D`` meets any detailed route of this build's routed database in a new
-  session, with or without the ECO's changes. The rerun in the same session gets past it, but has not been
-  shown to lead to a clean route; the fix stage would meet the same error.
-- The trial's hold margin (12 ps into the tiles, 2 ps elsewhere) is measured on the ECO's repair only, and is
-  not in the flow.
+  session, with or without the ECO's changes. Since commit ebfe55a the stage starts again in a new session
+  with that cell's nets taken up, which got past it; the cause is not known.
+- Any detailed route of the routed top after a change takes about as long as a full route (runs/eco-route),
+  so the flow cannot fit a route stage, an ECO route and a post-route round in one session. The global-route
+  estimate misses hold at the SRAM inputs by 8.9 ps at the median and routed slew by a factor of 1.3 on long
+  nets, which is what the ECO repairs.
 - Static drop and slew have no sign-off figure for a layout with the grid pair.
 
 

@@ -150,6 +150,26 @@ foreach lane [array names tile_x] {
   }
 }
 
+# TILE EDGES
+# A tile's abstract obstructs M1 to M5 over its core only, 1.08 um in from its west and east edges and 0.913 um
+# from its north edge. The top's router put M2 wires into those strips and ended them 13 nm short of the
+# obstruction, under the 18 nm spacing: the 6 violations left after 24 passes of the release build's ECO route,
+# and the 10 left after 24 more, were all such M2 spacing at tiles 5, 6 and 9 (runs/eco-route). So the top
+# obstructs each tile's whole outline on M1 to M4. The tile's pins are on M5, and its supply pins on M6, which
+# stay open.
+set tile_obstructions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "attn_tile"} continue
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr tile_obstructions
+  }
+}
+if {$tile_obstructions != 64} {
+  error "$tile_obstructions tile edge obstructions, where the top has 16 tiles on 4 layers"
+}
+
 # ROWS AND TAPS
 # Rows stop short of every macro and of the keep-out, so the short stubs in the 3 um channels of row 0 vanish.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

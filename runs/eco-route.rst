@@ -1,0 +1,183 @@
+eco-route: the ECO's detailed route, probed on the release build's databases
+==========================================================================
+
+The ECO of the release build stopped in its detailed route on ``[ERROR DRT-1231] Pin query_valid$_SDFF_PN0_/D
+does not have access point``, and the same-session rerun that followed did not converge (runs/release-1.0).
+This record is of the probes that found why the route is as large as it is, and of the flow change that came
+of them (commit ebfe55a). Every probe ran in a session of its own in a scratch folder, on the release build's
+route-stage database (``7_route.odb``, commit 7ae59f3) or on a copy of the ECO's database before its route,
+with the router's first pass read at a tenth of the die.
+
+What the first pass finds
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and change
+     - Wires taken up
+     - Violations at 10% of the first pass
+   * - route stage, nothing changed (previous probe, three threads)
+     - none
+     - 37
+   * - route stage, fill taken out and placed again
+     - 5 (the nets of ``query_valid$_SDFF_PN0_``)
+     - 71
+   * - route stage, incremental global route started and ended with nothing changed
+     - 5
+     - 71
+   * - route stage, wires of the ECO's changed nets taken up, no cell changed
+     - 2,070 (the changed nets that the route stage has) + 5
+     - 1,371
+   * - ECO before its route (12 ps hold margin everywhere, 2,652 nets changed)
+     - 49 at the route stage's violations + 5
+     - 3,688
+   * - the same, with every net that has M1 on or within 0.1 um of a changed cell or fill
+     - 2,528
+     - 5,425
+   * - the ECO of commit ebfe55a before its route (1,818 nets changed)
+     - 45 at the route stage's violations + 5
+     - 3,290
+   * - route stage's own full route from the guides, for comparison
+     - all
+     - 3,666
+
+Fill placed again and an incremental global route leave the route as it was. The changed nets alone, routed
+again among wires that the route stage packed, give a third of a full route's first-pass violations, and
+with the cells' changes the first pass finds as many as a full route does. Taking up the wires over changed
+cells adds to them, so the kept wires are not what the new cells short. The ECO's database held the route
+stage's guides for 44,208 of its 45,067 nets that both have; the rest are the changed nets. So the route is
+large because the router's first pass over a changed, fully routed die behaves as a full route, not because
+of fill, guides or wires left over new cells, and cutting the hold margin's 2,652 changed nets to 1,818 took
+the first tenth only from 3,688 to 3,290.
+
+DRT-1231
+--------
+
+In a new session, with the five nets of ``query_valid$_SDFF_PN0_`` taken up before the route, every probe above
+went past half of the die, where the error had stopped the route stage's database each time. Why the router
+finds no access point on that pin in a new session, when the route stage routed it, was not found out: pin
+access gave the same figures in both (4,203 pins, 282 unique patterns, no standard-cell pin without access
+point), and the pin has one preferred access point, on M2.
+
+Two findings on the database, read with a probe on the ECO's database before its route:
+
+- Every one of the 2,652 changed nets had lost its wires by the time the ECO came to take them up, so the
+  ECO's count of wires taken up (0) says nothing about how many nets it routes again.
+- A clock pin's hold uncertainty replaces the SDC's 8 ps instead of adding to it: a hold path into a tile read
+  8.00 ps of uncertainty, 18.00 ps with 18 ps set on the tiles' clock pins, and 8.00 ps once unset.
+
+The change (commit ebfe55a)
+---------------------------
+
+- The ECO is two stages. ``eco.tcl`` repairs, legalizes, places fill, takes up the wires of the changed nets
+  and of the nets at the route stage's violations, and saves ``7_eco_placed.odb``. ``eco_route.tcl`` routes
+  it in a session of its own, then extracts and reports.
+- On DRT-1231 a routing stage writes the pins to ``reports/<stage>_noaccess.txt`` and ends with status 3.
+  ``flow/lib/reroute`` then starts it again, at most five times; the new session takes up the wires of the
+  noted pins' cells before it routes, and a pin noted twice stops the stage. The wrapper was seen to stop after
+  five runs that each ended with status 3, to fail on status 3 with no pin noted, and to pass on other
+  statuses.
+- The ECO repairs hold to 2 ps beyond the SDC, with the tiles' clock pins at 18 ps of hold uncertainty in
+  place of 8, so every tile input is held to 20 ps as before (the specification, Hold margins).
+
+The ECO's route at commit ebfe55a
+---------------------------------
+
+The release build's ECO was run again from the route stage's database with this change (``make top-eco`` in
+the release clone at ebfe55a, which redid only the ECO, since no earlier stage's inputs had changed).
+
+- Repair, 123 s: 354 slew pins on the route stage's SPEF, 458 cells resized and 53 buffers added for slew, 345
+  drivers sized up; hold on 64 endpoints, 81 hold buffers (529 at 12 ps everywhere); 8 pins over the slew limit
+  left; 41,056 cells locked; 1,818 nets changed or moved.
+- Route, first session (725 s): DRT-1231 on ``query_valid$_SDFF_PN0_/D`` at 50% of the first pass, as before.
+  The pin was noted and the stage ended with status 3.
+- Route, second session: the five nets of that cell taken up first. The route went past the pin, and its 24
+  passes took 121.7 minutes, ending with 6 violations:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Passes
+       - Violations after each (minutes)
+     * - 0 to 7
+       - 32,159 (14.3), 5,369 (13.3), 4,011 (3.4), 2,544 (7.4), 2,087 (6.9), 1,693 (5.7), 1,536 (5.6), 1,329 (5.7)
+     * - 8 to 15
+       - 1,186 (4.6), 1,065 (6.8), 682 (7.7), 382 (7.0), 267 (7.1), 48 (4.9), 29 (1.8), 29 (1.6)
+     * - 16 to 23
+       - 9 (9.0), 9 (2.6), 9, 6 (3.0), 6, 6, 6, 6
+
+- The 6 were all ``Metal Spacing`` on M2 between a tile and a top net: ``inst:g_lane\[5\].u_tile
+  net:q_row\[137\]`` with the box (114.6830, 303.2010) - (114.6960, 303.2190), and the same at tiles 5, 6
+  and 9. Tile 5's west edge is at x 113.616 um, and its abstract obstructs M1 to M5 from 1.08 um in
+  (114.696). So each is an M2 wire that ends 13 nm short of the tile's obstruction, in the 1.08 um strip
+  that the abstract leaves open, against 18 nm of M2 spacing.
+- The second incremental route took up the wires of the 5 nets at those violations and routed again (37.8
+  minutes, 24 passes): 338 after its first pass, 65, 34, then 10 from its fourteenth pass on, all of the same
+  kind at tile 5's west edge.
+- The full route of the fallback then started. It was stopped by hand at 15:27, since it could not end in
+  time for a sign-off in the same session. No ECO database was saved.
+
+So the incremental ECO route of 1,818 nets took as long as a full route and stalled on one kind of violation,
+and the full reroute would have taken about two hours more (117.5 minutes in run top-resist).
+
+Global-route estimate against the routed wires
+----------------------------------------------
+
+Why the ECO changes so much: two scratch sessions timed the release build's global-route database on its
+global-route estimate (``estimate_parasitics -global_routing``) and its route-stage database on the route
+stage's SPEF, both with the functional SDC and its scan exceptions. For each endpoint under 40 ps of hold
+slack at FF in both, the routed slack less the estimated one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Number
+     - Median (ps)
+     - 5% worst (ps)
+     - Worst (ps)
+   * - SRAM inputs
+     - 672
+     - -8.9
+     - -18.7
+     - -29.2
+   * - top flops, D
+     - 3,158
+     - -0.8
+     - -7.3
+     - -20.1
+   * - top flops, SI
+     - 8,574
+     - -0.1
+     - -3.0
+     - -19.6
+   * - tile inputs
+     - 280
+     - -1.4
+     - -6.5
+     - -10.1
+
+The worst hold slack read +9.2 ps on the estimate and -9.2 ps on the routed wires, at
+``g_buf[0].u_k_ram.u_macro/wd_in[5]``; 37 of the 46 endpoints under 2 ps routed are SRAM inputs. The SRAM
+inputs lose 8.9 ps at the median, where the top's flops lose under 1 ps, so the estimate misses something
+common to the SRAMs, in their clock or their input wires, which was not found out in this session.
+
+For slew (the larger of the SS and FF figures at each input pin), the pins that the routed wires put over
+320 ps read 1.30 times their estimate at the median,
+1.50 at the ninetieth percentile and 1.92 at most. Of the pins that the estimate put between 200 and 250 ps,
+417 of 3,574 ended over 320 ps routed, and of those between 250 and 320 ps, 1,598 of 2,170. These counts
+take 320 ps for every pin, while the timer's own limits (which the ECO repairs to) put 354 pins over on the
+routed wires, so they show the spread of the estimate and not the count that sign-off reads.
+
+A trial global route with the tile edge obstructions below and ``repair_design -slew_margin 30`` in every
+repair round, from the release build's clock-tree database, was started at 15:35 in a scratch folder, to be
+followed by the route stage.
+
+Tile edge obstructions (commit to follow)
+-----------------------------------------
+
+The floorplan now obstructs each tile's whole outline on M1 to M4, so that the top's router leaves the strips
+at the tiles' edges alone. The tile's pins are on M5 and its supply pins on M6, which stay open. A floorplan
+and grid stage with it, in a scratch folder on the release build's netlist, drew 64 obstructions and ended with
+every supply shape connected.

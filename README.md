@@ -46,6 +46,13 @@ routed tile alone is in `runs/attn_tile.png`.
     resumed at the ECO with it (not a clean run): the rerun went past the pin, but its route read 19,542
     violations after eight passes, where the route stage's full route read 278, and it was stopped. With
     this flow a clean `make signoff` takes about 7.7 hours (runs/release-1.0.rst, Flow time).
+  - Commit ebfe55a routes the ECO in a session of its own, starts it again in a new session on DRT-1231, and
+    repairs hold to 12 ps only into the tiles (2 ps elsewhere: 81 hold buffers in place of 529). On the same
+    build the restart got past the pin, and the incremental route went from 32,159 violations to 6 in 121.7
+    min, then stalled at 10 on M2 wires that end 13 nm short of a tile's obstruction at its edge. The ECO was
+    stopped in its full-route fallback. Probes showed that any detailed route of the routed top after a change
+    takes about as long as a full route (runs/eco-route.rst). The floorplan now obstructs the tiles' whole
+    outlines on M1 to M4.
   - On the release build's clock-tree database, the drop solver script that sign-off writes read 1.867% on
     VDD and 1.758% on VSS, within the 2%. That is an estimate from a scratch session, not a sign-off figure.
     No sign-off run has measured the drop of a layout with the pair, and ir stays in `signoff/pending`.
@@ -54,7 +61,11 @@ routed tile alone is in `runs/attn_tile.png`.
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
   rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
 - Release 1.0 has not been made: the one clean `make signoff` stopped at the top's ECO, before any sign-off
-  of the top.
+  of the top, and the ECO run again at commit ebfe55a did not close its route.
+- With the current flow a clean `make signoff` does not fit a working session: the route stage, the ECO's
+  route and the post-route round each route the top about as long as a full route. The global-route estimate
+  misses routed hold at the SRAM inputs by 8.9 ps at the median and routed slew by a factor of 1.3 on long
+  nets, and the ECO repairs that gap (runs/eco-route.rst).
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
 top-fix (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
