@@ -160,8 +160,39 @@ slack at FF in both, the routed slack less the estimated one:
 
 The worst hold slack read +9.2 ps on the estimate and -9.2 ps on the routed wires, at
 ``g_buf[0].u_k_ram.u_macro/wd_in[5]``; 37 of the 46 endpoints under 2 ps routed are SRAM inputs. The SRAM
-inputs lose 8.9 ps at the median, where the top's flops lose under 1 ps, so the estimate misses something
-common to the SRAMs, in their clock or their input wires, which was not found out in this session.
+inputs lose 8.9 ps at the median, where the top's flops lose under 1 ps. The worst path, read in both sessions
+at FF (``report_checks -path_delay min -format full_clock_expanded``), shows where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point on the path
+     - Estimate (ps)
+     - Routed (ps)
+   * - launch register's clock pin (through ``clkbuf_leaf_33``)
+     - 323.0
+     - 310.0
+   * - data path, clock pin to ``wd_in[5]``
+     - 121.0
+     - 111.1
+   * - wire from ``clkbuf_leaf_133`` (46.6 fF) to the SRAM's ``clk`` pin, slew at the pin
+     - 12.3, 35.7
+     - 23.4, 56.5
+   * - SRAM's ``clk`` pin
+     - 392.8
+     - 395.6
+   * - clock reconvergence pessimism
+     - -25.0
+     - -23.3
+   * - hold slack
+     - +18.2
+     - -9.2
+
+The routed clock reaches the registers 13 ps earlier than the estimate, since the estimate gives the clock
+wires more capacitance than they have (core_clk's input 11.8 fF estimated, 8.0 fF routed). The routed data
+path is 10 ps faster for the same reason. The last wire to the SRAM's clock pin, though, has twice its
+estimated delay, so the SRAM's clock comes later while everything that launches into it comes earlier. The
+wire's routing and the leaf's other loads were not read in this session.
 
 For slew (the larger of the SS and FF figures at each input pin), the pins that the routed wires put over
 320 ps read 1.30 times their estimate at the median,
