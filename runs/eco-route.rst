@@ -191,8 +191,12 @@ at FF (``report_checks -path_delay min -format full_clock_expanded``), shows whe
 The routed clock reaches the registers 13 ps earlier than the estimate, since the estimate gives the clock
 wires more capacitance than they have (core_clk's input 11.8 fF estimated, 8.0 fF routed). The routed data
 path is 10 ps faster for the same reason. The last wire to the SRAM's clock pin, though, has twice its
-estimated delay, so the SRAM's clock comes later while everything that launches into it comes earlier. The
-wire's routing and the leaf's other loads were not read in this session.
+estimated delay, so the SRAM's clock comes later while everything that launches into it comes earlier. The leaf,
+``clkbuf_leaf_133_core_clk_regs`` at (162.6, 260.4) um, drives 25 register clock pins within 11 um of it and
+the SRAM's clock pin 16 um away at (177.8, 256.4) um, over 45 um of routed wire (16.8 um of it on M6, 8.6 on
+M3, 7.1 on M2, 5.7 on M4) and 106 vias. It is the kind of leaf that the post-route round gives the SRAM a
+buffer of its own on when a clock pin's slew is over the limit (run top-fix's leaf 54), but here no slew is
+over, so nothing splits it.
 
 For slew (the larger of the SS and FF figures at each input pin), the pins that the routed wires put over
 320 ps read 1.30 times their estimate at the median,
