@@ -26,7 +26,9 @@ routed tile alone is in `runs/attn_tile.png`.
   not change. Setup, hold and clock-pin slew are met at every corner, and flat timing passes. Open:
   - electrical: 21 pins over the slew limit at SS (worst 396.6 ps), most on nets whose drivers are already the
     largest of their kind or whose wires run round a tile on M2 and M3 (74 pins, worst 494.0 ps, in run
-    top-resist);
+    top-resist). Since commit b21fa6a the post-route round puts a buffer between such a net's driver and its
+    far loads; a dry run of the round on run top-fix's ECO database split 12 nets, and no routed database has
+    it yet;
   - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. This database
     predates the M6 pair that the grid stage now draws over those rows (commit 241dcfc).
   `make checks-signoff` passes on the final databases of both levels, flat timing among them (worst core_clk
