@@ -6,7 +6,7 @@ does not have access point``, and the same-session rerun that followed did not c
 This record is of the probes that found why the route is as large as it is, and of the flow change that came
 of them (commit ebfe55a). Every probe ran in a session of its own in a scratch folder, on the release build's
 route-stage database (``7_route.odb``, commit 7ae59f3) or on a copy of the ECO's database before its route,
-with the router's first pass read at a tenth of the die.
+at four to seven threads, with the router's first pass read at a tenth of the die.
 
 What the first pass finds
 -------------------------
@@ -42,7 +42,8 @@ What the first pass finds
      - all
      - 3,666
 
-Fill placed again and an incremental global route leave the route as it was. The changed nets alone, routed
+Fill placed again and an incremental global route each gave 71, against 37 for the unchanged database with
+nothing taken up, so neither makes the route large. The changed nets alone, routed
 again among wires that the route stage packed, give a third of a full route's first-pass violations, and
 with the cells' changes the first pass finds as many as a full route does. Taking up the wires over changed
 cells adds to them, so the kept wires are not what the new cells short. The ECO's database held the route
@@ -54,13 +55,15 @@ the first tenth only from 3,688 to 3,290.
 DRT-1231
 --------
 
-In a new session, with the five nets of ``query_valid$_SDFF_PN0_`` taken up before the route, every probe above
-went past half of the die, where the error had stopped the route stage's database each time. Why the router
+In a new session, with the five nets of ``query_valid$_SDFF_PN0_`` taken up before the route, the route went
+past half of the die, where the error had stopped every earlier route of this build: so did the probe on the
+ECO's database at 12 ps, and the ECO's own second session below. The other probes were stopped at a tenth or
+less. Why the router
 finds no access point on that pin in a new session, when the route stage routed it, was not found out: pin
 access gave the same figures in both (4,203 pins, 282 unique patterns, no standard-cell pin without access
 point), and the pin has one preferred access point, on M2.
 
-Two findings on the database, read with a probe on the ECO's database before its route:
+Two findings, read with probes on the same databases:
 
 - Every one of the 2,652 changed nets had lost its wires by the time the ECO came to take them up, so the
   ECO's count of wires taken up (0) says nothing about how many nets it routes again.
