@@ -197,7 +197,11 @@ path is 10 ps faster for the same reason. The last wire to the SRAM's clock pin,
 estimated delay, so the SRAM's clock comes later while everything that launches into it comes earlier. The leaf,
 ``clkbuf_leaf_133_core_clk_regs`` at (162.6, 260.4) um, drives 25 register clock pins within 11 um of it and
 the SRAM's clock pin 16 um away at (177.8, 256.4) um, over 45 um of routed wire (16.8 um of it on M6, 8.6 on
-M3, 7.1 on M2, 5.7 on M4) and 106 vias. It is the kind of leaf that the post-route round gives the SRAM a
+M3, 7.1 on M2, 5.7 on M4) and 106 vias. Across the 598 clock nets with more than 0.5 fF of wire, the routed wire capacitance is 0.86 of the
+estimate at the median (0.64 at the tenth percentile, 1.23 at the ninetieth; ``report_net`` in two more
+scratch sessions). On this leaf it is the same in both (8.66 fF estimated, 8.69 fF routed), so the longer
+delay to the SRAM is the branch's resistance: 15.7 um of the net's wire is on M2 and M3. It is the kind of
+leaf that the post-route round gives the SRAM a
 buffer of its own on when a clock pin's slew is over the limit (run top-fix's leaf 54), but here no slew is
 over, so nothing splits it.
 
