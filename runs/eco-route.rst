@@ -213,8 +213,15 @@ take 320 ps for every pin, while the timer's own limits (which the ECO repairs t
 routed wires, so they show the spread of the estimate and not the count that sign-off reads.
 
 A trial global route with the tile edge obstructions below and ``repair_design -slew_margin 30`` in every
-repair round, from the release build's clock-tree database, was started at 15:35 in a scratch folder, to be
-followed by the route stage.
+repair round, from the release build's clock-tree database, was run in a scratch folder (6 threads). Its first
+global route cleared its overflow in 25 extra iterations (the release build's took 24) in 49 minutes, and read
+setup -147.3 ps at SS and hold -7.9 ps at FF (the release build's -150.2 and -8.1 ps). The first repair round
+then stopped on the router's own error::
+
+  [ERROR GRT-0183] Net u_normalizer.row_acc\[396\]: heap underflow during 3D maze routing.
+
+inside ``repair_design -slew_margin 30``, before it reported a figure. Whether the obstructions or the margin
+leads the router there was not known at the stop; two more trials, one with each, were started at 16:50.
 
 Tile edge obstructions (commit to follow)
 -----------------------------------------
