@@ -220,8 +220,16 @@ then stopped on the router's own error::
 
   [ERROR GRT-0183] Net u_normalizer.row_acc\[396\]: heap underflow during 3D maze routing.
 
-inside ``repair_design -slew_margin 30``, before it reported a figure. Whether the obstructions or the margin
-leads the router there was not known at the stop; two more trials, one with each, were started at 16:50.
+inside ``repair_design -slew_margin 30``, before it reported a figure. Two more trials from the same database, one with each change alone, were started at 16:50:
+
+- With the obstructions alone (the committed flow's global route), the first global route read the same
+  -147.3 ps and -7.9 ps, and the first repair round's ``repair_design`` ended as the release build's did
+  (1,395 cells resized and 593 buffers added, against 1,355 and 564), and went on into hold repair.
+- With the margin alone, the first global route gave the release build's figures again (-150.2 ps, -8.1 ps),
+  and ``repair_design -slew_margin 30`` was still running ten minutes in, where the first trial had stopped
+  after five.
+
+So the obstructions do not lead to the error in the first repair round.
 
 Tile edge obstructions (commit to follow)
 -----------------------------------------
