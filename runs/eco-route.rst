@@ -226,10 +226,11 @@ inside ``repair_design -slew_margin 30``, before it reported a figure. Two more 
   -147.3 ps and -7.9 ps, and the first repair round's ``repair_design`` ended as the release build's did
   (1,395 cells resized and 593 buffers added, against 1,355 and 564), and went on into hold repair.
 - With the margin alone, the first global route gave the release build's figures again (-150.2 ps, -8.1 ps),
-  and ``repair_design -slew_margin 30`` was still running ten minutes in, where the first trial had stopped
-  after five.
+  and ``repair_design -slew_margin 30`` ended after about 15 minutes with 2,284 cells resized and 1,503
+  buffers added (3,123 slew violations found against the margin), and went on into hold repair.
 
-So the obstructions do not lead to the error in the first repair round.
+So neither change alone leads to the error in the first repair round; the two together did. Both trials were
+left running at the end of the session, with no later figure recorded here.
 
 Tile edge obstructions (commit to follow)
 -----------------------------------------
