@@ -230,7 +230,7 @@ inside ``repair_design -slew_margin 30``, before it reported a figure. Two more 
   buffers added (3,123 slew violations found against the margin), and went on into hold repair.
 
 So neither change alone leads to the error in the first repair round; the two together did. Both trials were
-left running at the end of the session, with no later figure recorded here.
+stopped there at the end of the session, with no later figure.
 
 Tile edge obstructions (commit to follow)
 -----------------------------------------
