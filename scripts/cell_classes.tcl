@@ -145,7 +145,8 @@ proc output_net {inst} {
 # A buffer's or inverter's purpose is read from the name that the tool that made it gave it, on the last
 # level of the instance path. Repair names its buffers after the move (place, rebuffer, split, wire, max_length,
 # max_cap, load_slew), hold repair hold, port buffering input and output, the clock tree clkbuf, delaybuf and
-# clkload, and the top's clock tree script clkbuf_branch. Yosys names its cells _N_.
+# clkload, and the top's clock tree script clkbuf_branch, and the slew repair after global routing groute_slew, eco_slew and
+# fix_slew. Yosys names its cells _N_.
 set purpose_order {repair hold port clock_tree clock_branch synthesis other}
 set purpose_titles {
   repair "placement and timing repair"
@@ -159,7 +160,7 @@ set purpose_titles {
 set purpose_prefixes {
   clkbuf_branch clock_branch clkbuf clock_tree delaybuf clock_tree clkload clock_tree hold hold input port
   output port place repair rebuffer repair split repair wire repair max_length repair max_cap repair
-  max_fanout repair load_slew repair clone repair
+  max_fanout repair load_slew repair clone repair groute_slew repair eco_slew repair fix_slew repair
 }
 
 proc purpose {inst} {

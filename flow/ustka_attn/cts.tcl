@@ -115,7 +115,12 @@ foreach net [$block getNets] {
 puts "cts: $branches long clock branches buffered, $branch_registers registers"
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes the nearest leaf buffer whose net clocks only flops of its own clock.
+# Each SRAM is clocked beside the nearest leaf buffer whose net clocks only flops of its own clock, by a buffer of
+# its own of the leaf's cell, fed from the leaf's input. Hung on the leaf itself, a 256x128 SRAM's clock pin (25 fF)
+# was one load among 25 registers: in the release build the routed wire from clkbuf_leaf_133 to it read 23.4 ps
+# against 12.3 ps on global-route wires, and hold into that SRAM fell from +18.2 to -9.2 ps at FF after routing
+# (runs/eco-route.rst). In run top-fix, a leaf that drove an SRAM read 85.1 ps of clock slew at TT, and 33.1 ps
+# once the post-route round gave the SRAM a buffer of its own. A two-pin net is what the estimate models best.
 proc register_leaves {clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -141,6 +146,7 @@ proc register_leaves {clock} {
   return $leaves
 }
 
+set sram_buffers 0
 foreach {inst clock} $sram_clocks {
   set leaves [register_leaves $clock]
   if {![llength $leaves]} {
@@ -157,9 +163,28 @@ foreach {inst clock} $sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [$best getNet]
-  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [[$best getInst] getName] \
+  set leaf [$best getInst]
+  set input [[$leaf findITerm A] getNet]
+  if {$input eq "NULL"} {
+    error "leaf [$leaf getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_cts_$sram_buffers]
+  set clock_net [odb::dbNet_create $block clknet_sram_cts_$sram_buffers]
+  if {$buffer eq "NULL" || $clock_net eq "NULL"} {
+    error "could not create the clock buffer of [$inst getName]"
+  }
+  $clock_net setSigType CLOCK
+  $iterm connect $clock_net
+  [$buffer findITerm Y] connect $clock_net
+  [$buffer findITerm A] connect $input
+  $buffer setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$inst getName] [$buffer getName] [$leaf getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr sram_buffers
+}
+if {$sram_buffers != 10} {
+  error "$sram_buffers SRAM clock buffers, not 10"
 }
 
 # The port budgets count from the mean clock arrival at the registers, which exists only now, and is read with

@@ -1,6 +1,8 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 source flow/ustka_attn/reroute.tcl
+set slew_stage eco
+source flow/ustka_attn/slew.tcl
 
 # ECO on the routed top: timing is read on extracted wires, and slew, setup and hold misses are repaired. The wires
 # of the nets that the repair changed and of the nets at the route stage's violations are taken up, and the
@@ -49,86 +51,6 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
-}
-
-# SLEW ON ROUTED WIRES
-# repair_design models a net by its Steiner tree, so it does not see slew that comes from a routed detour. At the
-# end of run top-resist's global route, 219 nets stayed over the limit after it had "repaired" them: the K/V and
-# query stations' last inverter (INVx1) drives two tiles of a column, 87 um apart across the lower tile, and read
-# 501 ps on global-route wires against 234 ps on the Steiner estimate. Each driver of a pin still over the limit on
-# the extracted wires is given the next larger cell of its function and Vt, pass by pass, until none is left or
-# no driver can grow. Clock nets, the tree's own, and macro outputs are left alone.
-proc slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      lappend pins $name
-    } elseif {[string match *VIOLATED* $line]} {
-      error "eco: unparsed slew report line '$line'"
-    }
-  }
-  return $pins
-}
-
-# ASAP7 names a cell by function, drive and Vt (INVx1_ASAP7_75t_L), so the larger cells of a function are those of
-# the same library whose names differ only in the drive.
-proc next_larger_cell {lib_cell} {
-  lassign [split [get_full_name $lib_cell] /] library name
-  if {![regexp {^(.+?)x\d+(?:p\d+)?f?_ASAP7_75t_(L|R|SL)$} $name -> function vt]} {
-    return ""
-  }
-  set area [get_property $lib_cell area]
-  set best ""
-  set best_area 0
-  foreach other [get_lib_cells $library/${function}x*_ASAP7_75t_$vt] {
-    set other_name [get_name $other]
-    if {![regexp "^[string map {+ \\+} $function]x\\d+(?:p\\d+)?f?_ASAP7_75t_$vt\$" $other_name]} continue
-    if {[string match *x1p*_ASAP7* $other_name] || [string match *xp*_ASAP7* $other_name]} continue
-    set other_area [get_property $other area]
-    if {$other_area <= $area} continue
-    if {$best eq "" || $other_area < $best_area} {
-      set best $other
-      set best_area $other_area
-    }
-  }
-  return $best
-}
-
-proc upsize_slew_drivers {passes} {
-  set resized 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set count [sta::max_slew_violation_count]
-    set pins [slew_violators]
-    if {$count != [llength $pins]} {
-      error "eco: the timer counts $count slew violations and its report lists [llength $pins]"
-    }
-    if {!$count} break
-    set drivers {}
-    foreach name $pins {
-      set pin [get_pins $name]
-      set net [get_nets -of_objects $pin]
-      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-        set cell [get_cells -of_objects $driver]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-        dict set drivers [get_full_name $cell] $cell
-      }
-    }
-    set grown 0
-    dict for {name cell} $drivers {
-      set larger [next_larger_cell [get_lib_cells -of_objects $cell]]
-      if {$larger eq ""} continue
-      replace_cell $cell $larger
-      incr grown
-    }
-    puts "eco: slew pass $pass, $count pins over the limit, [dict size $drivers] drivers, $grown given a larger cell"
-    incr resized $grown
-    if {!$grown} break
-  }
-  puts "eco: [sta::max_slew_violation_count] pins over the slew limit after $resized resizes"
 }
 
 # REPAIR

@@ -39,12 +39,35 @@ proc route_count {what} {
   return $violations
 }
 
+# Signal nets of two or more pins without wires: those that the ECO took up.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # ROUTE
-set started [clock seconds]
-reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
-set violations [route_count "detailed route"]
-puts [format "eco: incremental detailed route took %.1f minutes, %d violations left" \
-  [expr {([clock seconds] - $started) / 60.0}] $violations]
+# Any detailed route of the routed top takes about as long as a full route, even with nothing changed
+# (runs/eco-route.rst), so an ECO that took up no wires keeps the route stage's as they are, and sign-off's routing
+# check judges them.
+set unrouted [unrouted_nets]
+puts "eco: $unrouted signal nets without wires"
+if {$unrouted} {
+  set started [clock seconds]
+  reroute_detailed eco -output_drc $block_dir/reports/7_eco_drc.rpt -droute_end_iter 24 -verbose 1
+  set violations [route_count "detailed route"]
+  puts [format "eco: incremental detailed route took %.1f minutes, %d violations left" \
+    [expr {([clock seconds] - $started) / 60.0}] $violations]
+} else {
+  lassign [report_nets $block_dir/reports/7_route_drc.rpt] violations -
+  puts "eco: no net to route, the route stage's wires are kept with its $violations violations"
+}
 
 if {$violations} {
   lassign [report_nets $block_dir/reports/7_eco_drc.rpt] markers marked

@@ -1,6 +1,8 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
 source flow/ustka_attn/reroute.tcl
+set slew_stage fix
+source flow/ustka_attn/slew.tcl
 
 # Post-route round on the ECO's routed top. The last timing, slew and clock-pin misses are repaired, with every
 # wire kept except those of the nets that the round changes.
@@ -65,133 +67,6 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
-}
-
-# SLEW
-# As in the ECO: each driver of a pin still over the limit on extracted wires gets the next larger cell of its
-# function and Vt.
-proc slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      lappend pins $name
-    } elseif {[string match *VIOLATED* $line]} {
-      error "fix: unparsed slew report line '$line'"
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc next_larger_cell {lib_cell} {
-  lassign [split [get_full_name $lib_cell] /] library name
-  if {![regexp {^(.+?)x\d+(?:p\d+)?f?_ASAP7_75t_(L|R|SL)$} $name -> function vt]} {
-    return ""
-  }
-  set area [get_property $lib_cell area]
-  set best ""
-  set best_area 0
-  foreach other [get_lib_cells $library/${function}x*_ASAP7_75t_$vt] {
-    set other_name [get_name $other]
-    if {![regexp "^[string map {+ \\+} $function]x\\d+(?:p\\d+)?f?_ASAP7_75t_$vt\$" $other_name]} continue
-    if {[string match *x1p*_ASAP7* $other_name] || [string match *xp*_ASAP7* $other_name]} continue
-    set other_area [get_property $other area]
-    if {$other_area <= $area} continue
-    if {$best eq "" || $other_area < $best_area} {
-      set best $other
-      set best_area $other_area
-    }
-  }
-  return $best
-}
-
-proc upsize_slew_drivers {passes} {
-  set resized 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set count [sta::max_slew_violation_count]
-    set pins [slew_violators]
-    if {$count != [llength $pins]} {
-      error "fix: the timer counts $count slew violations and its report lists [llength $pins]"
-    }
-    if {!$count} break
-    set drivers {}
-    foreach name $pins {
-      set net [get_nets -of_objects [get_pins $name]]
-      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-        set cell [get_cells -of_objects $driver]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-        dict set drivers [get_full_name $cell] $cell
-      }
-    }
-    set grown 0
-    dict for {name cell} $drivers {
-      set larger [next_larger_cell [get_lib_cells -of_objects $cell]]
-      if {$larger eq ""} continue
-      replace_cell $cell $larger
-      incr grown
-    }
-    puts "fix: slew pass $pass, $count pins over the limit, [dict size $drivers] drivers, $grown given a larger cell"
-    incr resized $grown
-    if {!$grown} break
-  }
-  puts "fix: [sta::max_slew_violation_count] pins over the slew limit after $resized resizes"
-}
-
-# A net whose slew stays over the limit with the largest driver of its kind is long: in run top-fix the 21 pins
-# left were the normalizer's row_acc AO221x2 nets, BUFx24 nets of 120 to 150 um, and station inverters that
-# drive two tiles of a column 87 um apart. Such a net gets a buffer between its driver and its far loads, those
-# more than a third of the span from the driver, at 45% of the way to their centre. Tried in a scratch session on
-# run top-fix's ECO database, buffers so placed left no pin over the limit on global-route wires. Clock nets and
-# nets driven by a macro or a port are left alone.
-proc split_slew_nets {} {
-  set block [ord::get_db_block]
-  # The nets are gathered first, since a pin that a buffer takes over is on a new net.
-  set nets {}
-  foreach name [slew_violators] {
-    set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    if {[$db_net getSigType] ne "CLOCK"} {
-      dict set nets [$db_net getName] $db_net
-    }
-  }
-  set split 0
-  dict for {net_name db_net} $nets {
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-    lassign [$driver getAvgXY] - dx dy
-    set loads {}
-    set far 0
-    foreach iterm [$db_net getITerms] {
-      if {$iterm eq $driver} continue
-      lassign [$iterm getAvgXY] - x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      lappend loads [list $iterm $x $y $distance]
-      set far [expr {max($far, $distance)}]
-    }
-    set moved {}
-    set sx 0
-    set sy 0
-    foreach load $loads {
-      lassign $load iterm x y distance
-      if {$distance > $far / 3.0} {
-        lappend moved [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-    }
-    if {![llength $moved]} continue
-    set dbu [$block getDbUnitsPerMicron]
-    set bx [expr {($dx + 0.45 * ($sx / [llength $moved] - $dx)) / double($dbu)}]
-    set by [expr {($dy + 0.45 * ($sy / [llength $moved] - $dy)) / double($dbu)}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $moved -location [list $bx $by] \
-      -buffer_name fix_slew_buf_$split -net_name fix_slew_net_$split
-    puts [format "fix: net %s, %.0f um from its driver, %d of %d loads behind fix_slew_buf_%d at (%.1f, %.1f)" \
-      [$db_net getName] [expr {$far / double($dbu)}] [llength $moved] [llength $loads] $split $bx $by]
-    incr split
-  }
-  puts "fix: $split nets split by a buffer"
 }
 
 # ROUND START

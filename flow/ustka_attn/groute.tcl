@@ -1,5 +1,7 @@
 source flow/lib/flow.tcl
 source flow/ustka_attn/setup.tcl
+set slew_stage groute
+source flow/ustka_attn/slew.tcl
 
 open_stage $block_dir/5_cts.odb {ss ff}
 read_macro_libraries {ss ff}
@@ -77,13 +79,23 @@ report_stage 6_groute_rerouted
 # The full route moves the clock wires too. After it, hold at FF read -76.1 ps where the repair had left +10, and
 # setup -74.0 ps (run top-remap), so a second, smaller round repairs on the new wires and routes only its own
 # nets again.
+# repair_design models a net by its Steiner tree and leaves the slew of a routed detour: at the end of the release
+# build's global route, its last call found 209 pins over the limit on global-route wires and changed no cell for
+# them (runs/release-1.0.rst), and the route stage left 354. So the drivers of what it leaves grow, and a net that
+# stays over the limit with its largest driver is split by a buffer toward its far loads, as in the post-route
+# round, before hold is repaired.
 global_route -start_incremental
+repair_design
+upsize_slew_drivers 4
+split_slew_nets
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_vt_swap
 repair_design
+upsize_slew_drivers 4
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/reports/6_congestion_second.rpt
 estimate_parasitics -global_routing
+puts "groute: [sta::max_slew_violation_count] pins over the slew limit on global-route wires"
 
 # CHECKS
 check_placement -verbose

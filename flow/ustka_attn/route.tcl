@@ -24,9 +24,11 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The ECO's detailed route takes up what this one leaves, so it stops after ten passes. In run top-resist the
-# eleventh to fifty-second passes took 32 minutes, from 55 violations to 1.
-detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -droute_end_iter 10 -verbose 1
+# The route runs to the router's own end. It stopped after ten passes while the ECO took up what it left, but any
+# detailed route of the routed top after a change takes about as long as a full route (runs/eco-route.rst), so
+# the ECO is to find nothing left to route. In run top-resist the eleventh to fifty-second passes took 32 minutes,
+# from 55 violations to 1, on a tile-edge strip that the floorplan now obstructs.
+detailed_route -output_drc $block_dir/reports/7_route_drc.rpt -verbose 1
 # Violations that the router leaves are the ECO stage's to clear, so the database is kept.
 if {![string is integer -strict [set violations [detailed_route_num_drvs]]]} {
   error "detailed route gave no violation count"
