@@ -476,8 +476,10 @@ The clock trees are built with BUFx12 buffers in LVT, timed at the slow corner w
 M5. The tile's tree is its own. The top's tree counts the tiles' internal insertion, which their Liberty views
 give as clock-tree paths (154 to 184 ps at SS), so that a tile's registers and the top's registers receive
 the clock together. The SRAMs have no internal insertion. Their clock pins are taken off the net while the
-tree is built and then joined to the nearest leaf of the register tree, so that an SRAM is clocked with the
-registers that drive it (R21).
+tree is built. Each SRAM then gets a clock buffer of its own, of the leaf cell, placed beside the nearest leaf
+of the register tree and fed from that leaf's input, so that an SRAM is clocked with the registers that drive
+it (R21) on a two-pin net. Hung on the leaf itself, a 256x128 SRAM's 25 fF clock pin was one load among 25
+registers, and its routed wire read twice the delay that global routing had estimated (runs/eco-route).
 
 The tiles' clock pins hang on the builder's macro tree, whose last buffers stand in the SRAM band, up to 165
 um from the outer rows' pins. Those nets are the longest clock wires of the top, and their delay depends on

@@ -239,3 +239,90 @@ The floorplan now obstructs each tile's whole outline on M1 to M4, so that the t
 at the tiles' edges alone. The tile's pins are on M5 and its supply pins on M6, which stay open. A floorplan
 and grid stage with it, in a scratch folder on the release build's netlist, drew 64 obstructions and ended with
 every supply shape connected.
+
+Routed signal wire capacitance against the estimate
+----------------------------------------------------
+
+The same comparison as for the clock nets above, over every signal net of the release build with more than
+0.5 fF of estimated wire: ``report_net`` of each net in two scratch sessions, one on ``6_groute.odb`` with
+``estimate_parasitics -global_routing`` and one on ``7_route.odb`` with the route stage's SPEF, both at SS.
+``report_net`` gives no wire resistance for either, so only capacitance was compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated wire capacitance
+     - Nets
+     - Routed / estimate, 10th percentile
+     - Median
+     - 90th percentile
+     - Sum over the nets
+   * - 0.5 to 2 fF
+     - 11,984
+     - 0.567
+     - 0.837
+     - 1.145
+     - 0.877
+   * - 2 to 5 fF
+     - 3,605
+     - 0.632
+     - 1.083
+     - 1.327
+     - 1.020
+   * - 5 to 10 fF
+     - 2,430
+     - 0.705
+     - 1.073
+     - 1.314
+     - 1.037
+   * - 10 to 20 fF
+     - 3,647
+     - 0.805
+     - 1.138
+     - 1.404
+     - 1.132
+   * - 20 to 40 fF
+     - 5,754
+     - 0.980
+     - 1.232
+     - 1.415
+     - 1.213
+   * - over 40 fF
+     - 136
+     - 0.893
+     - 1.077
+     - 1.266
+     - 1.075
+   * - all 27,556
+     -
+     - 0.639
+     - 1.014
+     - 1.333
+     - 1.155
+
+Short nets come out with less wire than the estimate gives them, and the long ones, of 20 to 40 fF estimated
+(about 100 to 200 um), with 1.23 times as much at the median. If the resistance grows with the length as the
+capacitance does, their wire delay is about 1.5 times the estimate, which matches the routed slew on long nets
+(1.30 at the median, 1.50 at the ninetieth percentile, above). So the slew that routing adds comes from long
+nets routed longer than their global-route estimate, and a margin for it belongs to the long nets and the slew
+repair, while the short nets of the hold paths are, if anything, overestimated.
+
+Where the first global route overflows
+--------------------------------------
+
+Each full global route of the top takes about 46 minutes, almost all of it in the extra iterations that clear
+overflow (24 and 25 in the release build's two), and the top's global-route stage runs two. To see where the
+overflow is, the first global route was run alone in a scratch session on the clock-tree database of the build
+at commit 2d29a37 (tile-edge obstructions, SRAM clock buffers), with the stage's layers, adjustment and
+``-resistance_aware``, but ``-congestion_iterations 0 -allow_congestion`` and a congestion report. It took 28
+s and left 97,188 gcell overflows: 44,252 on M7, 27,852 on M2, 12,124 on M6, 12,075 on M4, 803 on M5 and 82 on
+M3.
+
+In the report (19,093 gcells, 85,096 of overflow), horizontal overflow is densest in a few gcell rows just
+inside the two logic bands, next to the inner tile rows' pin edges: y 162.45 to 164.16 um, above tile row 1's
+edge at 159.3 um (14,025), and y 266.19 to 267.90 um, below tile row 2's edge at 271.08 um (21,305), over x 100
+to 340 um. Vertical overflow lies over the inner tile rows (y 88 to 156 and 272 to 336 um), where the outer rows'
+nets cross them on M7. So the two hot spots are the broadcast and result nets that run along the logic bands to
+the tiles' pins, and the outer rows' nets over the inner tiles. Clearing them is what makes the first global
+route slow and routes long nets longer than their Steiner estimate. This was read from one run's report and
+not yet acted on.
