@@ -446,12 +446,13 @@ rebuild gives SIGNOFF PASS at both levels and the project's own checks pass, as 
 hand-off (Hand-off) defines it. Until then the hand-off goes on from the best routed database, and every
 open item stands in ``signoff/pending`` with its figure.
 
-Run top-fix, run top-resist's database taken through the post-route round, is the latest top to reach
-sign-off, and it is not signed off (runs/top-fix.rst): static drop and slew are open. The hand-off views of the
-top in a build of the current commit therefore come from an unsigned layout. The one clean ``make signoff``
-so far (runs/release-1.0.rst) rebuilt and signed off the tile, and stopped in the top's ECO before any
-sign-off of the top. Run again at commit ebfe55a, the ECO's route ended with 10 violations at the tiles' edges
-and was stopped in its fallback, so no release has been made.
+Release 1.0 is not signed off. Its top is run top-split, run top-resist's routed database taken through the
+post-route round of commit caa84e5, the best routed top to reach sign-off (runs/top-split.rst): its whole run
+ends in SIGNOFF OPEN, with static drop and slew open. Its grid predates the station-row M6 pair. The hand-off
+views of release 1.0 come from that database and from run tile-hold16's, and were read back once
+(runs/release-1.0.rst, Hand-off views). No clean ``make signoff`` has yet ended with a sign-off of the top: the
+one at commit 7ae59f3 stopped in the top's ECO, and the one at commit 2d29a37 did not end within its session
+(runs/release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -459,20 +460,19 @@ and was stopped in its fallback, so no release has been made.
 
    * - Item
      - ``attn_tile``, run tile-hold16
-     - ``ustka_attn``, run top-fix
+     - ``ustka_attn``, run top-split
    * - Verdict
-     - SIGNOFF PASS
-     - SIGNOFF FAIL, with 25 checks passed (slack and clocks on their stale pending rows only; ir and
-       electrical open)
+     - SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - SIGNOFF OPEN, with 27 checks passed (ir and electrical open, both in ``signoff/pending``)
    * - Setup, worst at SS
      - +55.8 ps
-     - +5.3 ps
+     - +5.4 ps
    * - Hold, worst at FF
      - +10.3 ps
-     - +0.1 ps
+     - +0.8 ps
    * - Slew
      - passes
-     - 21 pins over the limit at SS, worst 396.6 ps
+     - 9 pins over the limit at SS, worst 381.6 ps (3 at TT, 3 at FF)
    * - Clock pin slew at TT
      - passes
      - 59.0 ps, at most 60 ps
@@ -484,13 +484,13 @@ and was stopped in its fallback, so no release has been made.
      - 384.9 mW with the tiles and SRAMs, an estimate (see the SRAM model)
    * - Mean arrival of ``core_clk`` at the port registers, SS, TT, FF
      -
-     - 553.4, 416.3 and 338.9 ps
+     - 553.5, 416.4 and 338.9 ps
    * - Mean arrival of ``ring_clk`` at the port registers, SS, TT, FF
      -
      - 179.5, 129.2 and 100.8 ps
    * - Flat timing across both levels (``make check-flat-timing``)
      - on the netlists and parasitics of both runs
-     - passes in both modes at SS, TT and FF (core_clk setup +4.8 ps at SS, hold +0.1 ps at FF)
+     - passes in both modes at SS, TT and FF (core_clk setup +5.4 ps at SS, hold +0.8 ps at FF)
    * - Own checks on the final databases (scan shift, floorplan, Vt mix, tile fanout, four-state reset,
        IR split)
      - pass

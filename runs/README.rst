@@ -38,7 +38,7 @@ run that decided something is beside this file.
      - 0
      - 4,041 after route
 
-The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-fix, without the M8 and M9 straps) are rendered from each
+The pictures (``attn_tile.png``, and ``ustka_attn.png`` from run top-split, without the M8 and M9 straps) are rendered from each
 level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
 
 .. list-table:: Current builds
@@ -175,6 +175,18 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      -
      - 10 (ECO route)
      -
+   * - top-split
+     - ustka_attn
+     - run top-resist's ECO database through the post-route round of commit caa84e5 (12 long nets split by a
+       buffer, 163 nets changed, routed from 3,515 violations to 0 in 64.8 min), final stage, whole sign-off:
+       SIGNOFF OPEN, 27 checks (ir and electrical open, 9 slew pins at SS); ``--release`` SIGNOFF FAIL on the
+       same two; the top of release 1.0
+     - +5.4 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     -
+     - 0
+     - 6,285.7 (sign-off)
    * - eco-route
      - ustka_attn
      - probes of the ECO's detailed route on the release build's databases (fill, incremental global route,

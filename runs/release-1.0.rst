@@ -1,14 +1,21 @@
-release-1.0: one clean make signoff of both levels
-==================================================
+release-1.0: the release builds and release 1.0
+================================================
 
-This record is of the release build: ``make signoff`` run once in a fresh clone of the repository with an
-empty ``build/``, to be followed by the hand-off views and ``signoff run --release`` on both configurations.
-It stopped in the top's ECO, so release 1.0 was not made; the tile's part ended and is recorded in full. The
-ECO was run again on the same build at commit ebfe55a (section The ECO at commit ebfe55a); its route did not
-close either, and no top sign-off was reached.
+Release 1.0 is not signed off. It goes out from the best routed top, run top-split (runs/top-split.rst), and
+run tile-hold16's tile, with the hand-off views of those databases (section Release 1.0). Two clean ``make
+signoff`` builds were run for it, each in a fresh clone with an empty ``build/``:
 
-The run
--------
+- the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO was run again at commit ebfe55a without
+  closing its route (sections The first build to Trial, below);
+- the second, at commit 2d29a37, which gives each SRAM its own clock buffer, repairs at global route the slew
+  that repair_design leaves, and routes the route stage to its end, did not end within its session (section
+  The second build).
+
+Both rebuilt the tile as in run tile-hold16 (DEF, LEF, Liberty views and netlist byte for byte) and signed it
+off again. Neither reached a sign-off of the top.
+
+The first build
+---------------
 
 - Clone of commit 7ae59f3, ``build/`` a link to an empty folder, started at 04:12 UTC with
   ``FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk PYTHON_EXE=/opt/eda/bin/python3 FLOW_THREADS=8 make signoff``
@@ -380,3 +387,148 @@ route stage routed it. A detailed route of the route stage's database with nothi
 its own (three threads, one pass), stopped the same way: 131 violations at 50% of the die, then DRT-1231 on
 the same pin. So any detailed route of this routed database in a new session meets the error, whatever the ECO
 changes; why the router finds no access point there was not found out.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is made from the final databases of run top-split (top) and run tile-hold16 (tile) in
+``build/``, at the commit that brings this section. Neither clean build reached a sign-off of the top, so these
+are the best routed databases that have one. The steps, on a machine of 15 cores and 47 GB, beside the second
+build below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (UTC, 26 December)
+     - Minutes
+     - Result
+   * - post-route round and final stage of run top-split, in a scratch copy (18:53 to 20:06)
+     - 72.5
+     - 9 pins over the slew limit at SS on the round's wires, setup and hold met (runs/top-split.rst)
+   * - ``signoff run signoff/ustka_attn.toml --record -j 6`` (20:08 to 20:51)
+     - 43.2
+     - SIGNOFF OPEN, 27 checks passed; open: ir, electrical
+   * - ``make handoff`` (20:52 to 20:55; both final targets named old with ``-o``, as in runs/handoff-readback)
+     - 3.2
+     - every view written; the figures it printed are below
+   * - ``signoff run signoff/attn_tile.toml --release -j 4 --out build/signoff/release/attn_tile``
+       (20:47 to 21:01)
+     - 13.9
+     - SIGNOFF PASS, 28 checks passed, record within its tolerances (15 figures)
+   * - ``signoff run signoff/ustka_attn.toml --release -j 6 --out build/signoff/release/ustka_attn``
+       (20:58 to 21:42)
+     - 43.8
+     - SIGNOFF FAIL, 28 checks passed; failed: ir, electrical; record within its tolerances (16 figures)
+   * - ``make checks-signoff`` (20:58 to 21:11)
+     - 12.9
+     - OWN CHECKS PASS
+   * - ``make report-cells``, the layout picture
+     - 2
+     - the README's tables and picture
+
+The release bars count an item on the pending list as failed, so the top's ``--release`` verdict is FAIL on the
+two items that its whole run leaves open:
+
+- electrical: 9 pins over the slew limit at SS (worst 381.6 ps at ``place12773/A``), 3 at TT and 3 at FF;
+- ir: 2.026% on VDD and 2.163% on VSS, at most 2%, on the grid without the station-row M6 pair.
+
+``make checks-signoff`` printed, for the final databases of both levels:
+
+.. code-block:: text
+
+    whole design with 16 tiles: 2205 of 542872 cells SLVT (0.41%)
+    RESET XCHECK PASS
+    SCAN SHIFT PASS                      (tile, then top)
+    attn_tile    ir_drop_pct 0.540
+    ustka_attn   ir_drop_pct 2.163
+    sum          ir_drop_pct 2.703 (limit 3.0)
+    FLAT TIMING PASS
+    tile utilization 59.7%
+    scan chains: 9, top flops per chain 1081 1081 1082 1082 1081 1082 1082 1082 88 of 8741
+    floorplan and scan checks passed
+    OWN CHECKS PASS
+
+Flat timing, worst core_clk slack in ps (``build/checks/flat_timing/<mode>.<corner>.result``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+   * - func
+     - +5.4, +133.2, +177.0
+     - +24.1, +10.3, +0.8
+   * - shift
+     - +6410.5, +6503.1, +6561.2
+     - +24.1, +10.3, +0.8
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` wrote 153 MB for the tile and 477 MB for the top into ``build/handoff/``. Its own lines:
+
+.. code-block:: text
+
+    lef: 293 signal pins on the west edge (M4), 9 on the north edge (M5)
+    lef: VDD pins 71 on M8, 72 on M9
+    lef: VSS pins 72 on M8, 72 on M9
+    lef: keep-out 403.296 0.000 433.296 30.000 um, no cell or signal pin, 0 signal wire shapes
+    liberty: input ports at 0.0 to 0.0 ps transition            (slow, typical and fast)
+    sdc: project SDC at slow: setup wns 5.38 ps, tns 0.00 ps, hold wns 24.14 ps, tns 0.00 ps, 0 unconstrained endpoints
+    sdc: project SDC at typical: setup wns 141.66 ps, tns 0.00 ps, hold wns 10.29 ps, tns 0.00 ps, 0 unconstrained endpoints
+    sdc: project SDC at fast: setup wns 189.89 ps, tns 0.00 ps, hold wns 0.77 ps, tns 0.00 ps, 0 unconstrained endpoints
+    handoff: the platform has one set of extraction rules, so each corner's SPEF is the one extraction of the final layout
+
+(the func files of the top; the shift files read 755.84, 813.51 and 843.95 ps of setup with 2,111
+unconstrained endpoints, and the tile's files the figures of runs/handoff-readback). The top's files: GDS
+141,387,368 B, LEF 61,074 B, Liberty 247,884, 247,571 and 247,373 B (slow, typical, fast), netlist 5,700,442 B,
+SPEF 117,213,128 B per corner, SDC 5,551 to 5,570 B (func) and 4,402 to 4,419 B (shift). The tile's are those
+of run tile-hold16, byte for byte.
+
+Each view was read back once, with the scripts of runs/handoff-readback in a scratch folder:
+
+- The LEFs in OpenROAD (``read_lef`` of the technology LEF and both hand-off LEFs, a walk over pins and
+  obstructions): ``ustka_attn`` a BLOCK of 433.296 x 432.000 um with 304 pins, 293 signal pins on M4 at the
+  west edge and 9 on M5 at the north edge, VDD on 71 M8 and 72 M9 shapes, VSS on 72 and 72, and two
+  obstruction rectangles on each of M1 to M7 (the outline less the keep-out, whose grid the floorplan cuts
+  since run top-query). ``attn_tile`` as in runs/handoff-readback: 96.768 x 71.280 um, 542 signal pins on M5 at
+  its south edge, 7 VDD and 7 VSS shapes on M6.
+- The Liberty views in OpenSTA: each holds one cell, the top with 165 inputs and 144 outputs and the tile
+  with 416 and 137, at all three corners. ``report_lib_cell`` then crashed OpenSTA (segmentation fault), as
+  it did on every view that ``write_timing_model`` wrote in runs/handoff-readback.
+- Each SDC in ``sta`` with that corner's kit libraries, the fakeram views and the hand-off tile Liberty of the
+  corner, ``read_verilog`` and ``link_design`` of the hand-off netlist, ``read_spef`` of the corner's SPEF and
+  ``read_sdc`` of the file. Every one of the twelve gave the project SDC's WNS to within 0.01 ps, with TNS 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, mode
+     - Setup WNS slow, typical, fast (ps)
+     - Hold WNS slow, typical, fast (ps)
+   * - attn_tile func
+     - 55.84, 289.36, 330.59
+     - 16.57, 15.48, 10.30
+   * - attn_tile shift
+     - 4743.18, 4819.89, 4860.83
+     - 14.67, 13.97, 9.27
+   * - ustka_attn func
+     - 5.38, 141.67, 189.90
+     - 24.14, 10.29, 0.77
+   * - ustka_attn shift
+     - 755.84, 813.51, 843.95
+     - 15.68, 10.29, 0.77
+
+``report_parasitic_annotation`` found 290 unannotated drivers in the tile and 162 in the top at every corner,
+all of them ``clkload`` cells of the clock trees, which drive no wire.
+
+README against what the runs printed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's status, targets and cell tables were written from the lines above and from sign-off's
+``report.json`` of run top-split (setup +5.382 ps at SS, hold +0.769 ps at FF, clock-pin slew 58.976 ps, drop
+2.026% and 2.163%, 42,456 placed standard cells, power 384.94 mW). Against the README before this release,
+which gave run top-fix's figures, the top's setup, hold, slew, cell and drop figures changed; the tile's did
+not.

@@ -8,69 +8,53 @@ the sequencer, the K/V and query broadcast, the normalizer, the control ring and
 
 ![ustka_attn, routed](runs/ustka_attn.png)
 
-The routed top of run top-fix (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
+The routed top of run top-split (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
 outlined in blue, the ten SRAMs in orange and the 30 x 30 um keep-out at the south-east corner in red. The
 routed tile alone is in `runs/attn_tile.png`.
 
 ## Status
 
-**Not signed off.** The tile is signed off and the top is not.
+**Release 1.0, not signed off.** The tile is signed off and the top is not. Release 1.0 is made at the
+commit that brings this README, from the best routed top that has reached sign-off (run top-split) and the
+signed-off tile (run tile-hold16). Its record is runs/release-1.0.rst.
 
-- The tile's whole sign-off run ends in SIGNOFF PASS, 27 checks, on the limits with the die area goal (run
-  tile-hold16, made again on the same database).
-- The latest whole sign-off run of the top, run top-fix, ends in SIGNOFF FAIL with 25 checks passed. slack
-  and clocks failed only on their pending rows, under which nothing failed any more; with the rows removed
-  both pass (`signoff run --only slack,clocks` on the same database). ir and electrical are open. It is run
-  top-resist's database (the RTL with the second query broadcast stage, flow of commit b2481de, ECO of commit
-  45770a8) taken through the new post-route stage `fix` of commit cd049cf, which keeps every wire that it does
-  not change. Setup, hold and clock-pin slew are met at every corner, and flat timing passes. Open:
-  - electrical: 21 pins over the slew limit at SS (worst 396.6 ps), most on nets whose drivers are already the
-    largest of their kind or whose wires run round a tile on M2 and M3 (74 pins, worst 494.0 ps, in run
-    top-resist). Since commit b21fa6a the post-route round puts a buffer between such a net's driver and its
-    far loads; a dry run of the round on run top-fix's ECO database split 12 nets, and no routed database has
-    it yet;
-  - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. This database
-    predates the M6 pair that the grid stage now draws over those rows (commit 241dcfc).
-  `make checks-signoff` passes on the final databases of both levels, flat timing among them (worst core_clk
-  setup +4.8 ps at SS, hold +0.1 ps at FF). The IR split passes on the sum (0.54% + 2.16% of 3%). The record
-  is runs/top-fix.rst.
-- A clean `make signoff` was run once, in a fresh clone with an empty `build/` (run release-1.0, commit
-  7ae59f3, runs/release-1.0.rst). It did not finish:
-  - The tile was rebuilt from RTL byte for byte as in run tile-hold16, and its whole sign-off run ended in
-    SIGNOFF PASS (27 checks). `signoff run --release` on it also ended in SIGNOFF PASS. The proofs of
-    `make formal` ended as expected.
-  - The top was built with the grid pair, through global route (setup and hold met at SS and FF, 110 min)
-    and the route stage (71 violations after ten passes, 75 min). Its ECO then stopped inside the detailed
-    route with the router's error DRT-1231 (a pin without access point, on an untouched net), 3 h 43 min
-    after the start, and `make signoff` ended there. The top's sign-off run, `make checks-signoff` and the
-    hand-off views were not reached.
-  - Commit 6f7d507 routes again on DRT-1231 with the wires of the named pins' nets taken up. The build was
-    resumed at the ECO with it (not a clean run): the rerun went past the pin, but its route read 19,542
-    violations after eight passes, where the route stage's full route read 278, and it was stopped. With
-    this flow a clean `make signoff` takes about 7.7 hours (runs/release-1.0.rst, Flow time).
-  - Commit ebfe55a routes the ECO in a session of its own, starts it again in a new session on DRT-1231, and
-    repairs hold to 12 ps only into the tiles (2 ps elsewhere: 81 hold buffers in place of 529). On the same
-    build the restart got past the pin, and the incremental route went from 32,159 violations to 6 in 121.7
-    min, then stalled at 10 on M2 wires that end 13 nm short of a tile's obstruction at its edge. The ECO was
-    stopped in its full-route fallback. Probes showed that any detailed route of the routed top after a change
-    takes about as long as a full route (runs/eco-route.rst). The floorplan now obstructs the tiles' whole
-    outlines on M1 to M4.
-  - On the release build's clock-tree database, the drop solver script that sign-off writes read 1.867% on
-    VDD and 1.758% on VSS, within the 2%. That is an estimate from a scratch session, not a sign-off figure.
-    No sign-off run has measured the drop of a layout with the pair, and ir stays in `signoff/pending`.
+- Tile: the whole sign-off run ends in SIGNOFF PASS, 27 checks, on the limits with the die area goal (run
+  tile-hold16). Both clean `make signoff` builds (commits 7ae59f3 and 2d29a37) rebuilt it from RTL with the
+  same DEF, LEF, Liberty views and netlist, and signed it off again. `signoff run --release` on it ends in
+  SIGNOFF PASS, 28 checks.
+- Top: run top-split is run top-resist's routed database (RTL with the second query broadcast stage, flow of
+  commit b2481de, ECO of commit 45770a8) taken through the post-route round of commit caa84e5, which splits
+  long nets over the slew limit (runs/top-split.rst). Its whole sign-off run ends in **SIGNOFF OPEN**, 27
+  checks passed, with two checks open, both in `signoff/pending`:
+  - electrical: 9 pins over the slew limit at SS (worst 381.6 ps at `place12773/A`, at most 320), 3 at TT
+    and 3 at FF. Four were over before the round and five are new after its routing (21 pins in run top-fix);
+  - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. This layout
+    predates the M6 pair that the grid stage now draws over those rows (commit 241dcfc), on which a scratch
+    estimate read 1.90% and 1.72% at the route stage of the first clean build; no sign-off has measured it.
+  Setup (+5.4 ps at SS), hold (+0.8 ps at FF), clock-pin slew (59.0 ps at TT, at most 60), DRC, LVS,
+  routing, equivalence, gate-level simulation and the die-area goal pass. `signoff run --release` on it ends
+  in SIGNOFF FAIL, 28 checks passed, failed on the same two items, since the release bars take nothing as
+  pending.
+- `make checks-signoff` passes on the final databases of both levels: flat timing in both modes at SS, TT
+  and FF (worst core_clk setup +5.4 ps at SS, hold +0.8 ps at FF, as sign-off), scan shift through every
+  chain, four-state reset, floorplan and scan targets, Vt mix (0.41% SLVT), tile fanout (28), and the IR
+  split on the sum (0.54% + 2.16% = 2.70% of 3%).
+- The hand-off views (`make handoff`) were written from these two databases and read back once in OpenROAD
+  and OpenSTA (runs/release-1.0.rst, Release 1.0).
+- No clean `make signoff` has reached a sign-off of the top:
+  - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO run again at commit ebfe55a ended its
+    incremental route with 10 violations at the tiles' edges (now obstructed by the floorplan);
+  - the second, at commit 2d29a37, SECOND_BUILD_STATUS
+  The top's route is the reason: every detailed route of the routed top after a change takes about as long
+  as a full route, and the global-route estimate misses routed hold at the SRAM inputs by 8.9 ps at the
+  median and routed slew on long nets by a factor of 1.3, which the ECO then repairs (runs/eco-route.rst).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
   rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
-- Release 1.0 has not been made: the one clean `make signoff` stopped at the top's ECO, before any sign-off
-  of the top, and the ECO run again at commit ebfe55a did not close its route.
-- With the current flow a clean `make signoff` does not fit a working session: the route stage, the ECO's
-  route and the post-route round each route the top about as long as a full route. The global-route estimate
-  misses routed hold at the SRAM inputs by 8.9 ps at the median and routed slew by a factor of 1.3 on long
-  nets, and the ECO repairs that gap (runs/eco-route.rst).
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
-top-fix (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
+top-split (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
 58d64de, on the same database).
 
 **RTL freeze.** The RTL is frozen from the row-by-row result gather on. An RTL change needs a reason from a
@@ -84,40 +68,41 @@ design review).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS), hold +10.3 ps (FF), sign-off | tile-hold16 |
-| | | top setup +5.3 ps at SS, hold +0.1 ps at FF (sign-off); flat timing passes, worst core_clk setup +4.8 ps at SS and hold +0.1 ps at FF | top-fix |
+| | | top setup +5.4 ps at SS, hold +0.8 ps at FF (sign-off); flat timing passes, worst core_clk setup +5.4 ps at SS and hold +0.8 ps at FF | top-split |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
-| Cells | about 467,000 placed | 542,860 standard cells, 16% over (table below) | tile-hold16, top-fix |
-| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,184 um2 (sign-off, goal met) | tile-hold16, top-fix |
+| Cells | about 467,000 placed | 542,872 standard cells, 16% over (table below) | tile-hold16, top-split |
+| Die area | tile 6,898 um2, top 187,184 um2 (RTL freeze) | tile 6,897.6 um2, top 187,184 um2 (sign-off, goal met) | tile-hold16, top-split |
 | Tile utilization | 58% | 58.7% at the floorplan, 64.5% routed (sign-off) | tile-hold16 |
 | Channels between tiles | at most 12 um | 11.7 um in a row, 11.9 um between rows, 2.6 um in row 0 | floorplan check |
 | Keep-out | 30 x 30 um at the south-east corner | no cell in it (floorplan check); no wire or strap since run top-query; no supply bump in sign-off's sources since run top-resist | floorplan check, top-query, top-resist |
-| SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,205 of 542,860) | `make check-vt-mix`, top-fix |
+| SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,205 of 542,872) | `make check-vt-mix`, top-split |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.03% VDD and 2.16% VSS, over its share (sign-off) | tile-hold16, top-fix |
-| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-fix |
-| Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-fix |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.03% VDD and 2.16% VSS, over its share (sign-off) | tile-hold16, top-split |
+| Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-split |
+| Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-split |
 
 Figures that rest on the fakeram timing model are estimates, because it has one typical view for every
 corner.
 
-Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-fix):
+Cells by class (`make report-cells` on the final databases of runs tile-hold16 and top-split):
 
 | Cells | Tile | Top | 16 x tile + top | Plan |
 | --- | ---: | ---: | ---: | ---: |
 | logic, with synthesis inverters and clock gates | 27,089 | 28,368 | 461,792 | |
 | hold buffers | 2,766 | 5,814 | 50,070 | |
-| repair buffers | 203 | 7,196 | 10,444 | |
+| repair buffers | 203 | 7,208 | 10,456 | |
 | port buffers | 541 | 295 | 8,951 | |
 | buffers and inverters on clock nets | 677 | 771 | 11,603 | |
-| standard cells | 31,276 | 42,444 | 542,860 | 28,000 / 19,000 / 467,000 |
+| standard cells | 31,276 | 42,456 | 542,872 | 28,000 / 19,000 / 467,000 |
 | tap cells | 899 | 16,804 | 31,188 | |
-| fill and decap | 30,554 | 170,885 | 659,749 | |
+| fill and decap | 30,554 | 170,886 | 659,750 | |
 
 The logic is 1.1% under the plan and the excess is buffers. The top's hold buffers fell from 18,366 in run
-top-grid to 5,814 (three more in run top-fix), since its ECO repairs to the flow's 12 ps (the specification, Hold margins) and no longer to
-30 ps.
+top-grid to 5,814 (5,811 after the ECO and three from the post-route round), since its ECO repairs to the flow's 12 ps (the
+specification, Hold margins) and no longer to 30 ps. The 12 repair buffers that run top-split adds are the
+post-route round's splits of long nets.
 
 ## Layout of the repository
 
