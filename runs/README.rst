@@ -175,6 +175,17 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      -
      - 10 (ECO route)
      -
+   * - release-1.0, second build
+     - both
+     - clean ``make signoff`` at commit 2d29a37: tile rebuilt byte for byte and SIGNOFF PASS (27 checks), proofs
+       as expected; top stopped in global route, second repair round, on GRT-0183 (heap underflow during 3D
+       maze routing)
+     - -16.2 (global route, after the second full route)
+     -
+     - -1.7 (same)
+     - 0
+     - not routed
+     -
    * - top-split
      - ustka_attn
      - run top-resist's ECO database through the post-route round of commit caa84e5 (12 long nets split by a

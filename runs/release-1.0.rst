@@ -532,3 +532,59 @@ The README's status, targets and cell tables were written from the lines above a
 2.026% and 2.163%, 42,456 placed standard cells, power 384.94 mW). Against the README before this release,
 which gave run top-fix's figures, the top's setup, hold, slew, cell and drop figures changed; the tile's did
 not.
+
+The second build
+----------------
+
+Commit 2d29a37 changes the top's flow where the first build and the probes of runs/eco-route showed the
+route-stage wires breaking what global routing had estimated as met:
+
+- at the clock tree, each SRAM gets a clock buffer of its own, of the leaf cell, beside the nearest register
+  leaf and fed from its input, in place of hanging on that leaf with 25 registers;
+- at the end of global routing, the drivers of pins that repair_design leaves over the slew limit grow, and
+  nets that stay over with their largest driver are split by a buffer, as in the post-route round;
+- the route stage routes to the router's own end instead of ten passes, and the ECO keeps the route stage's
+  wires when it takes none up.
+
+A scratch clock-tree run on the first build's placement had given each of the ten SRAMs its buffer (5.4 to
+50.3 um from the leaf) and ended with the first build's slack (setup -12.3 ps at SS, hold met), with 4,658 hold
+buffers against 4,825.
+
+``make signoff`` ran in a fresh clone of commit 2d29a37 with ``build/`` a link to an empty folder, from 18:59
+UTC, with the environment and thread counts of the first build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - tile, RTL to views (18.3 min of stages)
+     - 19:17
+     - DEF, GDS, LEF, Liberty views and netlist byte for byte those of run tile-hold16
+   * - tile's whole sign-off run, beside the top
+     - 19:30
+     - SIGNOFF PASS, 27 checks passed
+   * - ``make formal``, beside the top
+     - 19:21
+     - every proof PASS, every planted bad variant FAIL, as the files expect
+   * - top synthesis to clock tree (0.4, 0.1, 5.4, 3.7 and 1.6 min)
+     - 19:31
+     - clock tree: setup -12.3 ps at SS, hold met; each SRAM on its own clock buffer
+   * - top global route: first full route (51.0 min), first repair round, second full route (49.3 min)
+     - 21:31
+     - first estimate setup -136.5 ps at SS, hold -7.9 ps at FF; after the second full route -16.2 ps and
+       -1.7 ps; then the stage stopped (below)
+
+The stage stopped in the second repair round's first ``repair_design``, the one that the flow ran before this
+commit too, before any of the new slew steps::
+
+    [ERROR GRT-0183] Net u_broadcast.qb1_row_q\[199\]: heap underflow during 3D maze routing.
+    Error: groute.tcl, 88 GRT-0183
+
+and ``make signoff`` ended there with status 2, 2 h 32 min after it started. So the second build reached no
+routed top either. This is the router's own error, the one that the trial with ``repair_design -slew_margin
+30`` met in the first repair round (runs/eco-route). Both runs that stopped on it have the tile-outline
+obstructions of commit 7bfbb79. The first build, which has not, passed every call of the stage, and the trial
+with the slew margin alone passed its first repair round's before it was stopped. That points at the
+obstructions but does not prove it, since the runs differ in other ways too.

@@ -44,10 +44,14 @@ signed-off tile (run tile-hold16). Its record is runs/release-1.0.rst.
 - No clean `make signoff` has reached a sign-off of the top:
   - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO run again at commit ebfe55a ended its
     incremental route with 10 violations at the tiles' edges (now obstructed by the floorplan);
-  - the second, at commit 2d29a37, SECOND_BUILD_STATUS
-  The top's route is the reason: every detailed route of the routed top after a change takes about as long
-  as a full route, and the global-route estimate misses routed hold at the SRAM inputs by 8.9 ps at the
-  median and routed slew on long nets by a factor of 1.3, which the ECO then repairs (runs/eco-route.rst).
+  - the second, at commit 2d29a37 (own clock buffer for each SRAM, slew repair of what repair_design leaves at
+    global route, route stage to its end), rebuilt and signed off the tile again and stopped in the top's
+    global route, in its second repair round, on the router's own error GRT-0183 ("heap underflow during 3D
+    maze routing"), as a trial with the tile-outline obstructions had before.
+  What stands in the way: every detailed route of the routed top after a change takes about as long as a
+  full route, and the global-route estimate misses routed hold at the SRAM inputs by 8.9 ps at the median and
+  routed slew on long nets by a factor of 1.3, which the ECO then repairs (runs/eco-route.rst); and GRT-0183
+  at global route, whose cause is not yet known (runs/release-1.0.rst, The second build).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
