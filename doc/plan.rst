@@ -522,9 +522,11 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
   Outer rows are fed over the inner tiles on M7, which tiles leave free, and their signals drop to the
   pins in the 12 um channel between the rows. SRAMs block M1 to M4, so buses cross the SRAM band on M5
   and M6.
-- The top obstructs each tile's whole outline on M1 to M4. The tile's abstract obstructs only its core
-  there, 1.08 um in from its west and east edges, and top wires in those strips ended 13 nm short of the
-  obstruction, under M2's 18 nm spacing (runs/eco-route).
+- The top obstructs each tile's whole outline on M2. The tile's abstract obstructs only its core there,
+  1.08 um in from its west and east edges, and top M2 wires in those strips ended 13 nm short of the
+  obstruction, under M2's 18 nm spacing (runs/eco-route). M3 and M4 stay open in the strips: on M3 the two strips beside a 12 um channel
+  between the tiles of a row add 15% to its open width, and with them obstructed too the second full global
+  route needed up to all 30 of its extra iterations (runs/release-1.0).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

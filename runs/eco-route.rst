@@ -238,7 +238,8 @@ Tile edge obstructions (commit to follow)
 The floorplan now obstructs each tile's whole outline on M1 to M4, so that the top's router leaves the strips
 at the tiles' edges alone. The tile's pins are on M5 and its supply pins on M6, which stay open. A floorplan
 and grid stage with it, in a scratch folder on the release build's netlist, drew 64 obstructions and ended with
-every supply shape connected.
+every supply shape connected. On M1 to M4 they later cost the global route up to all 30 of its extra
+iterations, and the floorplan now obstructs the tile outlines on M2 alone (runs/release-1.0, The second build).
 
 Routed signal wire capacitance against the estimate
 ----------------------------------------------------

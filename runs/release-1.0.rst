@@ -210,8 +210,8 @@ the stamps of every earlier stage were unchanged.
 
 The DRT-1231 restart worked as planned, and the first incremental route went from 32,159 violations to 6. What
 it left are M2 wires that end 13 nm short of a tile's obstruction in the 1.08 um strip that the tile's
-abstract leaves open along its edges; the floorplan now obstructs the whole tile outline on M1 to M4 (runs/
-eco-route). The ECO was stopped in its fallback, since a full reroute (about two hours) and the post-route
+abstract leaves open along its edges; the floorplan then obstructed the whole tile outline on M1 to M4 (runs/
+eco-route), and since the second build on M2 alone (section The second build). The ECO was stopped in its fallback, since a full reroute (about two hours) and the post-route
 round after it could not end before the session did.
 
 Static drop with the M6 pair, estimated
@@ -588,3 +588,48 @@ routed top either. This is the router's own error, the one that the trial with `
 obstructions of commit 7bfbb79. The first build, which has not, passed every call of the stage, and the trial
 with the slew margin alone passed its first repair round's before it was stopped. That points at the
 obstructions but does not prove it, since the runs differ in other ways too.
+
+GRT-0183 from the saved database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage saves ``6_groute_repaired.odb`` after its first repair round, before the second full route. Three
+scratch sessions (three threads each, side by side) read it and ran the rest of the stage as commit 2d29a37
+has it (the second full route with the stage's layers, adjustment and ``-resistance_aware``, the SDC, then the
+second repair round with the new slew steps and its incremental route), with the floorplan's tile-outline
+obstructions on M1 to M4 kept, kept on M2 only, or taken out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile-outline obstructions
+     - Second full route: extra iterations, minutes
+     - Second repair round
+     - Pins over the slew limit at the end (global-route wires)
+     - Setup, hold at the end
+   * - M1 to M4 (as built)
+     - 30 of 30, 51.7
+     - passed; 205 drivers sized up, 2 hold buffers
+     - 20
+     - met, met
+   * - M2 only
+     - 24, 37.2
+     - passed; 195 drivers sized up, 2 hold buffers
+     - 28
+     - met, met
+   * - none
+     - 20, 34.4
+     - passed; 193 drivers sized up, 1 setup endpoint, 2 hold buffers
+     - 26
+     - met, met
+
+So GRT-0183 did not come back from the saved database, with the obstructions or without: it depends on more
+than the database, and its cause stays unknown. What the obstructions do change is the congestion. On M1 to M4
+the west and east strips take 2.16 um, 15%, of the open width of each 12 um channel between the tiles of a row
+on M3, and the second full route cleared its overflow only in its thirtieth and last extra iteration, where one
+more would have stopped the stage with overflow. The floorplan now obstructs the tile outlines on M2 alone, the
+layer of the ECO route's spacing violations at the strips, and leaves M3 and M4 open there.
+
+In all three the new slew steps ran: the drivers of 193 to 205 pins grew, no net needed a split, and the stage
+ended with 20 to 28 pins over the slew limit on global-route wires, against 209 at the end of the first
+build's stage. The step's own count right after resizing read 0 in all three, and the count after the round's
+incremental route and a new estimate read 20 to 28; on which nets the difference lies was not read.

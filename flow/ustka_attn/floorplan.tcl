@@ -155,19 +155,19 @@ foreach lane [array names tile_x] {
 # from its north edge. The top's router put M2 wires into those strips and ended them 13 nm short of the
 # obstruction, under the 18 nm spacing: the 6 violations left after 24 passes of the release build's ECO route,
 # and the 10 left after 24 more, were all such M2 spacing at tiles 5, 6 and 9 (runs/eco-route). So the top
-# obstructs each tile's whole outline on M1 to M4. The tile's pins are on M5, and its supply pins on M6, which
-# stay open.
+# obstructs each tile's whole outline on M2. Obstructed on M1 to M4 as well, the strips took 2.16 um, 15%, of the
+# open width of each 12 um channel between the tiles of a row on M3, and the global route's second full route
+# needed 27 to 30 of its 30 extra iterations (49 to 52 minutes); with M2 alone the same database routed in 37
+# minutes, and with none in 34 (runs/release-1.0, The second build).
 set tile_obstructions 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "attn_tile"} continue
   set box [$inst getBBox]
-  foreach layer {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr tile_obstructions
-  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr tile_obstructions
 }
-if {$tile_obstructions != 64} {
-  error "$tile_obstructions tile edge obstructions, where the top has 16 tiles on 4 layers"
+if {$tile_obstructions != 16} {
+  error "$tile_obstructions tile edge obstructions, where the top has 16 tiles"
 }
 
 # ROWS AND TAPS

@@ -51,7 +51,10 @@ signed-off tile (run tile-hold16). Its record is runs/release-1.0.rst.
   What stands in the way: every detailed route of the routed top after a change takes about as long as a
   full route, and the global-route estimate misses routed hold at the SRAM inputs by 8.9 ps at the median and
   routed slew on long nets by a factor of 1.3, which the ECO then repairs (runs/eco-route.rst); and GRT-0183
-  at global route, whose cause is not yet known (runs/release-1.0.rst, The second build).
+  at global route, which did not come back when the saved database was routed again in new sessions, and
+  whose cause is not known. Those sessions showed the tile-outline obstructions on M1 to M4 costing the
+  global route up to all 30 of its extra iterations, so the floorplan now obstructs only M2 there
+  (runs/release-1.0.rst, The second build).
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
