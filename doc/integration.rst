@@ -451,7 +451,7 @@ post-route round of commit caa84e5, the best routed top to reach sign-off (runs/
 ends in SIGNOFF OPEN, with static drop and slew open. Its grid predates the station-row M6 pair. The hand-off
 views of release 1.0 come from that database and from run tile-hold16's, and were read back once
 (runs/release-1.0.rst, Hand-off views). No clean ``make signoff`` has yet ended with a sign-off of the top: the
-one at commit 7ae59f3 stopped in the top's ECO, and the one at commit 2d29a37 did not end within its session
+one at commit 7ae59f3 stopped in the top's ECO, and the one at commit 2d29a37 stopped in the top's global route
 (runs/release-1.0.rst).
 
 .. list-table::

@@ -8,8 +8,8 @@ signoff`` builds were run for it, each in a fresh clone with an empty ``build/``
 - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO was run again at commit ebfe55a without
   closing its route (sections The first build to Trial, below);
 - the second, at commit 2d29a37, which gives each SRAM its own clock buffer, repairs at global route the slew
-  that repair_design leaves, and routes the route stage to its end, did not end within its session (section
-  The second build).
+  that repair_design leaves, and routes the route stage to its end, stopped in the top's global route on the
+  router's error GRT-0183 (section The second build).
 
 Both rebuilt the tile as in run tile-hold16 (DEF, LEF, Liberty views and netlist byte for byte) and signed it
 off again. Neither reached a sign-off of the top.
@@ -393,7 +393,8 @@ Release 1.0
 -----------
 
 Release 1.0 is made from the final databases of run top-split (top) and run tile-hold16 (tile) in
-``build/``, at the commit that brings this section. Neither clean build reached a sign-off of the top, so these
+``build/``, with the repository at commit 213f745 (its flow, hand-off scripts, constraints and sign-off
+configurations; ``signoff/pending`` got the new figures of the two open rows during the steps below). Neither clean build reached a sign-off of the top, so these
 are the best routed databases that have one. The steps, on a machine of 15 cores and 47 GB, beside the second
 build below:
 

@@ -14,9 +14,10 @@ routed tile alone is in `runs/attn_tile.png`.
 
 ## Status
 
-**Release 1.0, not signed off.** The tile is signed off and the top is not. Release 1.0 is made at the
-commit that brings this README, from the best routed top that has reached sign-off (run top-split) and the
-signed-off tile (run tile-hold16). Its record is runs/release-1.0.rst.
+**Release 1.0, not signed off.** The tile is signed off and the top is not. Release 1.0 is made from the
+best routed top that has reached sign-off (run top-split) and the signed-off tile (run tile-hold16): its
+hand-off views, `--release` runs and own checks were run with the repository at commit 213f745 on those two
+final databases. Its record is runs/release-1.0.rst.
 
 - Tile: the whole sign-off run ends in SIGNOFF PASS, 27 checks, on the limits with the die area goal (run
   tile-hold16). Both clean `make signoff` builds (commits 7ae59f3 and 2d29a37) rebuilt it from RTL with the
