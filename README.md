@@ -44,7 +44,7 @@ final databases. Its record is runs/release-1.0.rst.
   and OpenSTA (runs/release-1.0.rst, Release 1.0).
 - No clean `make signoff` has reached a sign-off of the top:
   - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO run again at commit ebfe55a ended its
-    incremental route with 10 violations at the tiles' edges (now obstructed by the floorplan);
+    incremental route with 10 violations at the tiles' edges (now obstructed on M2 by the floorplan);
   - the second, at commit 2d29a37 (own clock buffer for each SRAM, slew repair of what repair_design leaves at
     global route, route stage to its end), rebuilt and signed off the tile again and stopped in the top's
     global route, in its second repair round, on the router's own error GRT-0183 ("heap underflow during 3D
