@@ -87,9 +87,13 @@ same pins as sign-off: ``place12773/A`` 381.6 ps, ``q_row[397]$_DFF_P_/D`` 376.8
 375.9, ``_32832_/A`` 324.3, ``place13758/A`` 323.3, ``_30995_/Y`` 322.4, ``_29720_/Y`` 321.8, ``place12364/Y``
 320.3 and ``q_row[1421]$_DFF_P_/D`` 320.2 ps. Four of them were over on the ECO's wires before the round
 (``place12773/A`` at 321.5 ps, ``q_row[397]`` at 324.5, ``_32832_/A`` at 350.3 and ``place13758/A`` at 324.7),
-and five are new. ``place12773/A`` and ``q_row[397]`` read about 55 ps more after the round than before it,
-so the round's own routing made them worse; which of the round's changes reached their nets was not read.
-Six of the nine are within 4.3 ps of the limit.
+and five are new. ``place12773/A`` and ``q_row[397]`` read about 55 ps more after the round than before it.
+A session on the ECO's and the round's databases shows the round sized up the drivers of three of the four old
+ones: ``place12773/A``'s net (``u_broadcast.vb1_value_q[51]``, four loads) got an INVx4 for its INVx3 and then
+read 60 ps more, ``_32832_/A``'s a BUFx3 for its BUFx2 (350.3 to 324.3 ps) and ``place13758/A``'s a BUFx4 for its
+BUFx3 (324.7 to 323.3 ps). A resized driver is legalized and its net routed again, so the round's slew repair,
+which reads the ECO's wires, does not see the wire that its own route then draws. The drivers of
+``_30995_/Y``, ``_29720_/Y`` and ``place12364/Y`` were not changed. Six of the nine are within 4.3 ps of the limit.
 
 The drop is that of run top-fix, since the grid is the same. ``make checks-signoff`` on the final databases of
 both levels is recorded in runs/release-1.0.rst.
