@@ -584,6 +584,15 @@ the flow's own timing and the tile's views miss against sign-off and flat timing
   same extractor and rules, and run top-resist read the same figures as sign-off to 0.1 ps. The 2 ps cover the
   wires that the round routes again.
 
+**Slew on routed wires.** A stage that repairs slew on routed wires first gives the driver of each pin
+over the limit its SLVT twin, which has the same layout and keeps the net's wires, and resizes or splits only
+what is left. A resized driver is legalized again and its nets are routed again, and in run top-split one such
+net came back with 1.7 times the resistance for the same capacitance and read 60 ps more. The ECO swaps
+first (990 nets to route again in place of 1,818 on the release build's route database), the post-route round
+swaps first, and the final stage swaps the drivers of any pin that the round's own route leaves over the limit,
+on the round's extracted wires, and puts the swaps back if hold or setup at any corner ends worse and below
+zero (runs/top-vt.rst). The SLVT share stays far under its 35% limit.
+
 **Top grid.** Each rail has a 16 um bump every 50 um in both directions, the two rails offset by 25 um.
 The straps are:
 

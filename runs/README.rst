@@ -198,6 +198,17 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      -
      - 0
      - 6,285.7 (sign-off)
+   * - top-vt
+     - ustka_attn
+     - probes: SLVT twins for the drivers of slew misses on routed wires; on top-split's final database 9 pins
+       at SS to 4 with setup and hold unchanged, and on the release build's route database an ECO that
+       changes 990 nets in place of 1,818
+     -
+     -
+     -
+     -
+     -
+     -
    * - eco-route
      - ustka_attn
      - probes of the ECO's detailed route on the release build's databases (fill, incremental global route,

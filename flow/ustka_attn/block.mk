@@ -38,8 +38,10 @@ $(TOP)/eco_route.md5: $(TOP)/7_eco_placed.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/eco_route.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/fix.md5: $(TOP)/7_eco.odb FORCE
 	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+# The final stage times the round's extracted wires for its last slew swaps.
 $(TOP)/final.md5: $(TOP)/7_fix.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/final.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_TILE_VIEWS)/attn_tile.gds $(TOP_TILE_VIEWS)/attn_tile.lef
+	@flow/lib/stamp $@ $< $(TOP)/7_fix.spef flow/ustka_attn/final.tcl flow/ustka_attn/slew.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) \
+	  $(TOP_TILE_VIEW_FILES) $(TOP_TILE_VIEWS)/attn_tile.gds
 
 # STAGES
 $(TOP)/1_synth.v: $(TOP)/synth.md5

@@ -36,8 +36,14 @@ read_timing
 report_stage 7_eco_before
 
 # CONNECTIVITY
-# Each signal net's pins with their cells' masters and places, so that the nets that the repair touches can be
-# found and their wires taken up.
+# Each signal net's pins with their cells' footprints and places, so that the nets that the repair touches can be
+# found and their wires taken up. A cell's Vt flavors share one layout apart from the implant, so a Vt swap leaves
+# its wires as they are.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} name
+  return $name
+}
+
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,7 +51,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] \
         [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
@@ -59,8 +65,11 @@ global_route -start_incremental
 set before [net_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint [$inst getMaster]]
 }
+# Slew misses get SLVT drivers first, which keep their wires, and only what is left is resized (see
+# swap_slew_drivers_vt in flow/ustka_attn/slew.tcl).
+swap_slew_drivers_vt 3
 repair_design
 upsize_slew_drivers 4
 # Hold is repaired to the flow margin only where the tiles' views meet the top's wires. Flat timing read hold
@@ -89,7 +98,9 @@ repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_vt_swap
 unset_clock_uncertainty -hold $tile_clock_pins
 
 # Hold buffers on long nets left 435 pins over the slew limit at SS, worst 591.6 ps at a hold buffer's input
-# (run top-grid), so slew and capacitance are repaired again after hold, and the drivers of what is left grow.
+# (run top-grid), so slew and capacitance are repaired again after hold, and the drivers of what is left are
+# swapped to SLVT or grow.
+swap_slew_drivers_vt 3
 repair_design
 upsize_slew_drivers 4
 
@@ -101,7 +112,7 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

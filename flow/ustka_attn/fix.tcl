@@ -156,13 +156,17 @@ foreach name [report_clock_slew tt $clock_slew_limit] {
 # REPAIR
 # Vt swaps keep a cell's layout, so setup is repaired by them alone. Margins are small here, since these are the
 # wires that sign-off extracts.
+# Slew misses get SLVT drivers first, which keep their wires, and only what is left is resized or split (see
+# swap_slew_drivers_vt in flow/ustka_attn/slew.tcl).
 set fix_margin 2
 repair_timing -setup -sequence vt_swap -setup_margin $fix_margin -skip_last_gasp
+swap_slew_drivers_vt 3
 upsize_slew_drivers 4
 repair_design
 upsize_slew_drivers 4
 split_slew_nets
 repair_timing -hold -hold_margin $fix_margin
+swap_slew_drivers_vt 3
 repair_design
 upsize_slew_drivers 4
 repair_timing -setup -sequence vt_swap -setup_margin $fix_margin -skip_last_gasp

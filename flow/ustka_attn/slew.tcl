@@ -158,3 +158,47 @@ proc split_slew_nets {} {
   }
   puts "$::slew_stage: [expr {$::slew_splits - $first}] nets split by a buffer"
 }
+
+# SLVT TWINS
+# A cell's SLVT twin has its layout apart from the implant, so a driver swapped to it keeps its place and its net's
+# wires. In run top-split the post-route round gave place12773's net (321.5 ps on the ECO's wires) an INVx4 for its
+# INVx3; the larger cell was legalized, its net routed again on lower layers (3.6 to 6.3 kohm for the same 43 fF)
+# and read 381.6 ps. Swapping the drivers of that database's nine pins over the limit at SS to their SLVT twins, on
+# its own extracted wires, took five under the limit with setup and hold unchanged (runs/top-split.rst). So the
+# stages that repair on routed wires swap first, and resize only what is left. Returns the swapped cells, each
+# with its old master, so that a stage can put them back.
+proc swap_slew_drivers_vt {passes} {
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count [sta::max_slew_violation_count]
+    set pins [slew_violators]
+    if {$count != [llength $pins]} {
+      error "$::slew_stage: the timer counts $count slew violations and its report lists [llength $pins]"
+    }
+    if {!$count} break
+    set drivers {}
+    foreach name $pins {
+      set net [get_nets -of_objects [get_pins $name]]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    set grown 0
+    dict for {name cell} $drivers {
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [get_name $lib_cell] -> base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {![llength $twin]} continue
+      lappend swapped [list $name [get_full_name $lib_cell]]
+      replace_cell $cell [lindex $twin 0]
+      incr grown
+    }
+    puts "$::slew_stage: SLVT pass $pass, $count pins over the limit, [dict size $drivers] drivers, $grown swapped"
+    if {!$grown} break
+  }
+  puts "$::slew_stage: [sta::max_slew_violation_count] pins over the slew limit after [llength $swapped] SLVT swaps"
+  return $swapped
+}
