@@ -327,3 +327,24 @@ nets cross them on M7. So the two hot spots are the broadcast and result nets th
 the tiles' pins, and the outer rows' nets over the inner tiles. Clearing them is what makes the first global
 route slow and routes long nets longer than their Steiner estimate. This was read from one run's report and
 not yet acted on.
+
+Unchanged wires held fixed
+--------------------------
+
+A router's first pass over a changed, fully routed die behaves as a full route (section What the first pass
+finds). One way round it is to hold every wire that the ECO kept as a fixed shape, so that the router can only
+route the changed nets. A scratch session (OpenROAD's Python interface, eight threads) read the ECO's database
+of probe 2 in runs/top-vt.rst (SLVT swaps first, 990 changed nets) and, for each of the 43,273 signal nets with
+wires, copied its wire to a shadow net, drew its 528,835 segments and 606,607 vias as special wires, took its
+route guides off and marked it special (7 to 13 s). The wires were seen to come back unchanged: a decode of
+866 sampled nets' wires matched before and after the copy and restore. The router then had 1,894 regular nets
+to route.
+
+- Pin access, with special nets' guides left on: ``[ERROR DRT-0218] Guide is not connected to design`` on
+  held nets, so the guides must come off them.
+- With the guides off: pin access 2.5 min, first pass 13.0 min, 12,692 violations after it (2,058 M2 and
+  1,443 M3 shorts among them); the second pass stood at 11,278 at 30% of the die and was stopped.
+
+The first pass costs as much as on the routed die with every wire free, and the changed nets, with no way to
+push a held wire aside, leave more violations than the second pass can clear. So holding the kept wires fixed
+does not shorten the ECO's route on this layout, and the flow keeps its incremental route.
