@@ -44,14 +44,14 @@ if {[llength $swapped]} {
   }
   if {[llength $worse]} {
     foreach entry $swapped {
-      lassign $entry name master
-      replace_cell [get_cells $name] [get_lib_cells $master]
+      lassign $entry name cell lib_cell
+      replace_cell $cell $lib_cell
     }
     puts "final: the [llength $swapped] SLVT swaps made timing worse at [join $worse {, }] and were put back"
   }
   foreach entry $swapped {
-    lassign $entry name master
-    puts "final: $name [get_name [get_lib_cells -of_objects [get_cells $name]]], was [lindex [split $master /] end]"
+    lassign $entry name cell lib_cell
+    puts "final: $name [get_name [get_lib_cells -of_objects $cell]], was [get_name $lib_cell]"
   }
 }
 puts "final: [sta::max_slew_violation_count] pins over the slew limit on the round's extracted wires"

@@ -166,7 +166,7 @@ proc split_slew_nets {} {
 # and read 381.6 ps. Swapping the drivers of that database's nine pins over the limit at SS to their SLVT twins, on
 # its own extracted wires, took five under the limit with setup and hold unchanged (runs/top-split.rst). So the
 # stages that repair on routed wires swap first, and resize only what is left. Returns the swapped cells, each
-# with its old master, so that a stage can put them back.
+# as its name, the cell and its old library cell, so that a stage can put them back.
 proc swap_slew_drivers_vt {passes} {
   set swapped {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -192,7 +192,7 @@ proc swap_slew_drivers_vt {passes} {
       if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [get_name $lib_cell] -> base]} continue
       set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
       if {![llength $twin]} continue
-      lappend swapped [list $name [get_full_name $lib_cell]]
+      lappend swapped [list $name $cell $lib_cell]
       replace_cell $cell [lindex $twin 0]
       incr grown
     }
