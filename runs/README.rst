@@ -198,6 +198,17 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      -
      - 0
      - 6,285.7 (sign-off)
+   * - build-3
+     - both
+     - third clean ``make signoff`` (commit 46e17c6), over two sessions in one clone: tile rebuilt byte for
+       byte, SIGNOFF PASS again; top through global route, route stage (2 violations) and the ECO's repair
+       (504 nets changed); the rest in progress (runs/build-3.rst)
+     - met (global route)
+     - 0
+     - -2.1 (route stage's SPEF, FF)
+     - 0
+     - 2 (route stage)
+     -
    * - top-vt
      - ustka_attn
      - probes: SLVT twins for the drivers of slew misses on routed wires; on top-split's final database 9 pins

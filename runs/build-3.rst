@@ -1,0 +1,72 @@
+build-3: the third clean make signoff
+=====================================
+
+``make signoff`` in a fresh clone of commit 46e17c6 (tile outlines obstructed on M2 alone), with ``build/`` a
+link to an empty folder, at the environment and thread counts of the first two builds (runs/release-1.0.rst):
+the tile's stages at eight threads, the top's at six and its routing stages at twelve.
+
+How the build ran
+-----------------
+
+The build does not fit in one working session (about eight hours, runs/release-1.0.rst, Flow time), so it
+ran in two make invocations in the same clone and build folder. The flow's stamps hold the content of each
+stage's inputs, so a stage is redone only when an input changed.
+
+- 22:42 to 23:13 UTC on 26 December: ``make signoff`` from the empty folder. The tile was built from RTL
+  (16.5 min of stages) and its whole sign-off run ended in SIGNOFF PASS, 27 checks. The proofs ended as
+  expected. The top ran synthesis to the clock tree and its global-route stage started. The session then
+  ended, and with it the make.
+- 00:24 on 27 December: ``make signoff`` again in the same clone and folder, still at commit 46e17c6. Nothing
+  up to the top's clock tree was redone. The tile's sign-off run and the proofs, which have no stamp, ran
+  again: SIGNOFF PASS, 27 checks, and every proof as before. The top's global-route stage ran from the start.
+- 00:54 and 01:47, during the global-route stage: the clone was moved to commits f81d8d3 and be235e7. They
+  change only stages that had not yet run (the ECO, the post-route round and the final stage: SLVT swaps for
+  slew misses before any resize, runs/top-vt.rst) and the final stage's stamp, and records. The scripts of
+  every stage that had run, and their stamped inputs, are those of commit 46e17c6.
+
+The tile's final DEF, GDS, LEF, Liberty views and netlist are byte for byte those of run tile-hold16 and of
+the first two builds.
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Ended (UTC)
+     - At its end
+   * - synthesis, floorplan, grid, placement, clock tree
+     - 0.4, 0.1, 3.8, 3.5, 2.0
+     - 23:13
+     - clock tree: setup -12.3 ps at SS, hold met, 4,658 hold buffers; each SRAM on its own clock buffer
+   * - global route (restarted at 00:28)
+     - 120.6
+     - 02:28
+     - first estimate: setup -117.1 ps at SS, hold -8.9 ps at FF; after the second full route both met;
+       at the end setup and hold met at SS and FF, 38 pins over the slew limit on global-route wires
+   * - route stage (to the router's end, 52 passes)
+     - 93.8
+     - 04:01
+     - 2 violations, both on ``kv_key[1212]`` on M4 at tile 9's west edge, 7 nm short of the tile's
+       obstruction; violations after the first eleven passes 35,753 12,701 10,912 2,700 1,298 809 405 266
+       166 103 64, then 26, 9, 9, 3, 3, and 2 from the seventeenth pass to the last
+   * - ECO, repair (before its route)
+     - 2.2
+     - 04:04
+     - on the route stage's SPEF: setup met at SS, hold -2.1 ps at FF (-4.2 ps in all); 613 drivers of
+       slew misses swapped to SLVT, 68 cells resized and 18 buffers added by repair_design, 146 drivers sized
+       up, 25 hold buffers; 3 pins over the slew limit left whose drivers cannot grow; 504 nets changed, and
+       the one net at the route stage's violations taken up; SLVT share 1.5%
+   * - ECO, route, first session
+     - 19.3
+     - 04:24
+     - 1,317 signal nets without wires; ``[ERROR DRT-1231] Pin q_row\[260\]$_DFF_P_/SE does not have access
+       point`` at 90% of the first pass (15.6 min, 11,846 violations by then); the pin was noted and the stage
+       ended with status 3 to be run again
+   * - ECO, route, second session
+     - running
+     -
+     - the wires of 3 of that cell's 5 nets taken up first; 6,525 violations at half of the first pass, against
+       16,263 at the same point in the first build's ECO

@@ -42,20 +42,27 @@ final databases. Its record is runs/release-1.0.rst.
   split on the sum (0.54% + 2.16% = 2.70% of 3%).
 - The hand-off views (`make handoff`) were written from these two databases and read back once in OpenROAD
   and OpenSTA (runs/release-1.0.rst, Release 1.0).
-- No clean `make signoff` has reached a sign-off of the top:
+- No clean `make signoff` has yet reached a sign-off of the top:
   - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO run again at commit ebfe55a ended its
     incremental route with 10 violations at the tiles' edges (now obstructed on M2 by the floorplan);
   - the second, at commit 2d29a37 (own clock buffer for each SRAM, slew repair of what repair_design leaves at
     global route, route stage to its end), rebuilt and signed off the tile again and stopped in the top's
     global route, in its second repair round, on the router's own error GRT-0183 ("heap underflow during 3D
-    maze routing"), as a trial with the tile-outline obstructions had before.
+    maze routing"), which did not come back when the saved database was routed again in new sessions and
+    whose cause is not known (runs/release-1.0.rst, The second build);
+  - the third, run build-3 (commit 46e17c6, tile outlines obstructed on M2 alone), runs over two working
+    sessions in one clone and build folder (runs/build-3.rst). It rebuilt the tile byte for byte and signed it
+    off again, passed the top's global-route stage (setup and hold met, 38 pins over the slew limit on its
+    wires) and its route stage (2 violations, at tile 9's west edge, on M4). Its ECO changed 504 nets, where
+    the first build's (commit ebfe55a) changed 1,818; slew misses on routed wires now get SLVT drivers before
+    any resize, which alone took that ECO from 1,818 to 990 nets on the first build's database
+    (runs/top-vt.rst). The ECO's route, the post-route round, the top's sign-off run and the own checks were
+    still to come when this README was written.
   What stands in the way: every detailed route of the routed top after a change takes about as long as a
-  full route, and the global-route estimate misses routed hold at the SRAM inputs by 8.9 ps at the median and
-  routed slew on long nets by a factor of 1.3, which the ECO then repairs (runs/eco-route.rst); and GRT-0183
-  at global route, which did not come back when the saved database was routed again in new sessions, and
-  whose cause is not known. Those sessions showed the tile-outline obstructions on M1 to M4 costing the
-  global route up to all 30 of its extra iterations, so the floorplan now obstructs only M2 there
-  (runs/release-1.0.rst, The second build).
+  full route (the first pass alone takes 14 to 16 minutes at twelve threads, runs/eco-route.rst), a clean
+  build therefore takes more than one working session, and the router's DRT-1231 (a pin without access
+  point in a new session, on a pin that the route stage routed) costs a restart of a routing stage each time
+  it comes.
 - Mutants: the tile's draw catches 28 of 30 and the top's all but one, both above their bars. The top's
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
