@@ -65,8 +65,22 @@ The top
      - 1,317 signal nets without wires; ``[ERROR DRT-1231] Pin q_row\[260\]$_DFF_P_/SE does not have access
        point`` at 90% of the first pass (15.6 min, 11,846 violations by then); the pin was noted and the stage
        ended with status 3 to be run again
-   * - ECO, route, second session
+   * - ECO, route, second session: incremental route (24 passes)
+     - 63.9
+     - 05:32
+     - the wires of 3 of that cell's 5 nets taken up first; 6,525 violations at half of the first pass, against
+       16,263 at the same point in the first build's ECO; violations after each pass 14,948 1,740 1,166 428
+       197 91 37 33 33, then 1 from the tenth pass to the last: ``Metal Spacing`` on M4 between tile 6 and
+       ``q_row[258]``, box (223.085, 292.608) - (223.128, 292.632)
+   * - ECO, route, second session: second incremental route
      - running
      -
-     - the wires of 3 of that cell's 5 nets taken up first; 6,525 violations at half of the first pass, against
-       16,263 at the same point in the first build's ECO
+     - the wires of ``q_row[258]`` and, again, of the noted cell's 5 nets taken up
+
+The route stage's two violations and the ECO route's last one are of one kind. Tile 6's west edge lies at x
+222.048 um and its abstract obstructs M1 to M5 from 1.08 um in (223.128), so each is an M4 wire of the top that
+ends in the 1.08 um strip that the abstract leaves open along the edge, 43 nm short of the obstruction (7 nm at
+tile 9 in the route stage). The technology LEF asks 72 nm between a wire and M4 metal 25 nm wide or more, and
+the obstruction is one shape far wider than that. The tile's grid has no M4 straps; whether any of its own M4
+wires near the edge is 25 nm wide or more (a clock net's non-default rule, say) was not read. The floorplan obstructs the strips on M2
+only, and the same kind of violation on M2 ended the first build's ECO route (runs/release-1.0.rst).
