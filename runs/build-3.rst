@@ -65,12 +65,12 @@ The top
      - 1,317 signal nets without wires; ``[ERROR DRT-1231] Pin q_row\[260\]$_DFF_P_/SE does not have access
        point`` at 90% of the first pass (15.6 min, 11,846 violations by then); the pin was noted and the stage
        ended with status 3 to be run again
-   * - ECO, route, second session: incremental route (24 passes)
+   * - ECO, route, second session: incremental route (at most 24 passes)
      - 63.9
      - 05:32
      - the wires of 3 of that cell's 5 nets taken up first; 6,525 violations at half of the first pass, against
        16,263 at the same point in the first build's ECO; violations after each pass 14,948 1,740 1,166 428
-       197 91 37 33 33, then 1 from the tenth pass to the last: ``Metal Spacing`` on M4 between tile 6 and
+       197 91 37 33 33, then 1 in each of the twelve counts that followed: ``Metal Spacing`` on M4 between tile 6 and
        ``q_row[258]``, box (223.085, 292.608) - (223.128, 292.632)
    * - ECO, route, second session: second incremental route
      - running
@@ -84,3 +84,13 @@ tile 9 in the route stage). The technology LEF asks 72 nm between a wire and M4 
 the obstruction is one shape far wider than that. The tile's grid has no M4 straps; whether any of its own M4
 wires near the edge is 25 nm wide or more (a clock net's non-default rule, say) was not read. The floorplan obstructs the strips on M2
 only, and the same kind of violation on M2 ended the first build's ECO route (runs/release-1.0.rst).
+
+The route stage's database shows what the wire at tile 9 is. ``kv_key[1212]`` comes up the channel west of
+the tile on M3 (x 112.464 um), crosses into the strip on M4 at y 122.4 um, and runs north on M3 at x 114.660 to
+114.678 um, inside the strip, 1.05 um from the tile's edge, for 37 um. The VIA34 that joins them spans x 114.649 to
+114.689 um on M4, so its M4 enclosure ends 7 nm from the obstruction, under even the 24 nm minimum spacing.
+So the router uses the open strip as a channel on M3, and the M3 tracks that lie within a via's reach of the
+obstruction are the ones that give these violations. The router's own check (``drt::check_drc`` in the box
+round it) reads the same two markers on the saved database. An obstruction of the strip's inner 0.1 um on M3
+and M5 would keep vias off those tracks and leave the rest of the strip open; it was not tried, since it changes
+the floorplan and with it every stage of the top.

@@ -57,7 +57,7 @@ final databases. Its record is runs/release-1.0.rst.
     the first build's (commit ebfe55a) changed 1,818; slew misses on routed wires now get SLVT drivers before
     any resize, which alone took that ECO from 1,818 to 990 nets on the first build's database
     (runs/top-vt.rst). Its route met DRT-1231 once, ran again in a new session as the flow provides, and
-    ended its 24 passes with one violation of the same kind as the route stage's, an M4 wire in the open strip
+    ended with one violation of the same kind as the route stage's, an M4 wire in the open strip
     at a tile's west edge; the flow's second incremental route was running, and the post-route round, the
     top's sign-off run and the own checks were still to come, when this README was written.
   What stands in the way: every detailed route of the routed top after a change takes about as long as a
