@@ -527,6 +527,11 @@ one key and one value row per cycle are broadcast to all sixteen tiles, half abo
   obstruction, under M2's 18 nm spacing (runs/eco-route). M3 and M4 stay open in the strips: on M3 the two strips beside a 12 um channel
   between the tiles of a row add 15% to its open width, and with them obstructed too the second full global
   route needed up to all 30 of its extra iterations (runs/release-1.0).
+- The ECO obstructs the inner 0.1 um of each strip on the layers that run along it (M3 and M5 in the west and
+  east strips, M4 in the north one) and routes again the nets with wires within 90 nm of it. In run build-3
+  the route stage's and the ECO route's last violations were VIA34s on M3 tracks inside the strips, whose M4
+  enclosures ended 7 and 43 nm short of the tile's obstruction, against the 72 nm that M4 asks beside wide
+  metal (runs/build-3.rst).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

@@ -73,9 +73,16 @@ The top
        197 91 37 33 33, then 1 in each of the twelve counts that followed: ``Metal Spacing`` on M4 between tile 6 and
        ``q_row[258]``, box (223.085, 292.608) - (223.128, 292.632)
    * - ECO, route, second session: second incremental route
-     - running
-     -
-     - the wires of ``q_row[258]`` and, again, of the noted cell's 5 nets taken up
+     - 36.2
+     - 06:09
+     - the wires of ``q_row[258]`` and, again, of the noted cell's 5 nets taken up; violations 117 after the
+       first pass, 3, then 2 in each count to the last: both ``Metal Spacing`` on M4 between tile 6 and
+       ``q_row[258]``, at y 292.608 and 284.640 um, x 223.085 to 223.128 um
+   * - ECO, route, second session: full route (the fallback)
+     - stopped
+     - 06:16
+     - the wires of all 44,961 signal nets taken up; stopped by hand, since it could not end before the
+       session did and the violation that sent it there has the cause below
 
 The route stage's two violations and the ECO route's last one are of one kind. Tile 6's west edge lies at x
 222.048 um and its abstract obstructs M1 to M5 from 1.08 um in (223.128), so each is an M4 wire of the top that
@@ -94,3 +101,14 @@ obstruction are the ones that give these violations. The router's own check (``d
 round it) reads the same two markers on the saved database. An obstruction of the strip's inner 0.1 um on M3
 and M5 would keep vias off those tracks and leave the rest of the strip open; it was not tried, since it changes
 the floorplan and with it every stage of the top.
+
+The strip bands (commit to follow)
+----------------------------------
+
+The ECO now obstructs the inner 0.1 um of each strip on the layers that run along it, M3 and M5 in a west or
+east strip and M4 in a north one (80 obstructions over the 16 tiles), and takes up the wires of every net
+that comes within 90 nm of them, which covers the 72 nm that M4 and M5 ask beside wide metal
+(``tile_strip_bands`` and ``nets_near_bands`` in ``flow/ustka_attn/reroute.tcl``). A via can then land in a
+strip only on a track whose enclosure stays 107 nm or more from the tile's obstruction. On the route stage's
+database the net finder named ``kv_key[1212]`` among 192 nets, and the ECO stage on a copy of it (three threads,
+3.6 min) repaired as before (504 nets changed) and took up the wires of 162 more nets near the bands.

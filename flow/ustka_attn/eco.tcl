@@ -157,6 +157,19 @@ foreach name [dict keys $after] {
 puts "eco: wires of [take_up_wires $changed] of the [llength $changed] changed nets taken up"
 puts "eco: wires of [take_up_wires $route_violation_nets] nets at the route stage's violations taken up"
 
+# TILE-EDGE STRIPS
+# The inner 0.1 um of each tile-edge strip is obstructed on the layers that run along it (tile_strip_bands in
+# flow/ustka_attn/reroute.tcl), and the nets with wires within 90 nm of those obstructions, which covers the 72 nm
+# that M4 and M5 ask beside wide metal, lose their wires to be routed again.
+set bands [tile_strip_bands]
+foreach band $bands {
+  lassign $band layer x0 y0 x1 y1
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+}
+set near [nets_near_bands $bands 90]
+puts "eco: [llength $bands] tile-edge strip bands obstructed, wires of [take_up_wires $near] of the [llength $near]\
+  nets near them taken up"
+
 # CHECKS
 check_supplies
 check_macros
