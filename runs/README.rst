@@ -201,8 +201,9 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
    * - build-3
      - both
      - third clean ``make signoff`` (commit 46e17c6), over two sessions in one clone: tile rebuilt byte for
-       byte, SIGNOFF PASS again; top through global route, route stage (2 violations) and the ECO's repair
-       (504 nets changed); the rest in progress (runs/build-3.rst)
+       byte, SIGNOFF PASS again; top through global route, route stage (2 violations) and the ECO (504 nets
+       changed; its route left 2 violations at a tile-edge strip); ECO again with the strip bands of commit
+       4a563f9; the rest in progress (runs/build-3.rst)
      - met (global route)
      - 0
      - -2.1 (route stage's SPEF, FF)

@@ -23,6 +23,10 @@ stage's inputs, so a stage is redone only when an input changed.
   change only stages that had not yet run (the ECO, the post-route round and the final stage: SLVT swaps for
   slew misses before any resize, runs/top-vt.rst) and the final stage's stamp, and records. The scripts of
   every stage that had run, and their stamped inputs, are those of commit 46e17c6.
+- 06:15: the ECO's route was stopped in its fallback full route (below), the clone was moved to commit 4a563f9,
+  which obstructs the tile-edge strips' inner 0.1 um in the ECO (section The strip bands), and ``make signoff``
+  was started again. It redid the tile's sign-off run and the proofs, which have no stamp, and the ECO from its
+  repair on; every stage before it was kept.
 
 The tile's final DEF, GDS, LEF, Liberty views and netlist are byte for byte those of run tile-hold16 and of
 the first two builds.
@@ -102,8 +106,8 @@ round it) reads the same two markers on the saved database. An obstruction of th
 and M5 would keep vias off those tracks and leave the rest of the strip open; it was not tried, since it changes
 the floorplan and with it every stage of the top.
 
-The strip bands (commit to follow)
-----------------------------------
+The strip bands (commit 4a563f9)
+--------------------------------
 
 The ECO now obstructs the inner 0.1 um of each strip on the layers that run along it, M3 and M5 in a west or
 east strip and M4 in a north one (80 obstructions over the 16 tiles), and takes up the wires of every net

@@ -57,9 +57,12 @@ final databases. Its record is runs/release-1.0.rst.
     the first build's (commit ebfe55a) changed 1,818; slew misses on routed wires now get SLVT drivers before
     any resize, which alone took that ECO from 1,818 to 990 nets on the first build's database
     (runs/top-vt.rst). Its route met DRT-1231 once, ran again in a new session as the flow provides, and
-    ended with one violation of the same kind as the route stage's, an M4 wire in the open strip
-    at a tile's west edge; the flow's second incremental route was running, and the post-route round, the
-    top's sign-off run and the own checks were still to come, when this README was written.
+    ended with one violation of the same kind as the route stage's two, and its second incremental route
+    with two: VIA34s on M3 tracks inside a tile's open edge strip, their M4 enclosures 7 to 43 nm from the
+    tile's obstruction, where M4 asks 72 nm beside wide metal. The ECO now obstructs the inner 0.1 um of each
+    strip on the layers along it and routes the 162 nets near those bands again (commit 4a563f9). The build
+    was resumed from the ECO at that commit; its route, the post-route round, the top's sign-off run and the
+    own checks were still to come when this README was written.
   What stands in the way: every detailed route of the routed top after a change takes about as long as a
   full route (the first pass alone takes 14 to 16 minutes at twelve threads, runs/eco-route.rst), a clean
   build therefore takes more than one working session, and the router's DRT-1231 (a pin without access
