@@ -116,3 +116,29 @@ that comes within 90 nm of them, which covers the 72 nm that M4 and M5 ask besid
 strip only on a track whose enclosure stays 107 nm or more from the tile's obstruction. On the route stage's
 database the net finder named ``kv_key[1212]`` among 192 nets, and the ECO stage on a copy of it (three threads,
 3.6 min) repaired as before (504 nets changed) and took up the wires of 162 more nets near the bands.
+
+After the resume
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Ended (UTC)
+     - At its end
+   * - ECO, repair, at commit 4a563f9
+     - 4.2
+     - 06:24
+     - as the first run (504 nets changed, one net at the route stage's violations), and 80 strip bands
+       obstructed with the wires of 162 nets near them taken up
+   * - ECO, route, first session
+     - about 20
+     - 06:45
+     - DRT-1231 on ``q_row\[260\]$_DFF_P_/SE`` at 90% of the first pass, as in the first run; noted, and the
+       stage ended to be run again
+   * - ECO, route, second session
+     - running
+     -
+     - violations after the first four passes 19,018 2,174 1,269 448, against 14,948 1,740 1,166 428 in the
+       first run, which had 162 nets fewer to route
