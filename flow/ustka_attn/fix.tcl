@@ -158,18 +158,24 @@ foreach name [report_clock_slew tt $clock_slew_limit] {
 # wires that sign-off extracts.
 # Slew misses get SLVT drivers first, which keep their wires, and only what is left is resized or split (see
 # swap_slew_drivers_vt in flow/ustka_attn/slew.tcl).
+# The round has no repair_design. On build-3's ECO database it stopped with RSZ-0074 ("Failed to build tree from
+# global routes for pin 'load_slew3389/Y' and net 'net3389' ... found route to 1 pins, expected 17"), a net that
+# the round had not changed, whether it ran after the first Vt swaps or after the resizes; setting the parasitics
+# source to placement or detailed routing beforehand, or closing and opening the incremental global route, did
+# not help. Without it, in a scratch session on the same database, the swaps, resizes and splits below left no
+# pin over the slew, capacitance or fanout limit, with setup +32.5 ps and hold +2.2 ps (runs/build-3.rst).
 set fix_margin 2
 repair_timing -setup -sequence vt_swap -setup_margin $fix_margin -skip_last_gasp
 swap_slew_drivers_vt 3
 upsize_slew_drivers 4
-repair_design
-upsize_slew_drivers 4
 split_slew_nets
 repair_timing -hold -hold_margin $fix_margin
 swap_slew_drivers_vt 3
-repair_design
 upsize_slew_drivers 4
 repair_timing -setup -sequence vt_swap -setup_margin $fix_margin -skip_last_gasp
+puts "fix: after repair, [sta::max_slew_violation_count] pins over the slew limit,\
+  [sta::max_capacitance_violation_count] over the capacitance limit, [sta::max_fanout_violation_count] over the\
+  fanout limit"
 report_clock_slew tt $clock_slew_limit
 
 # LEGALIZATION
