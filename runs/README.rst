@@ -200,16 +200,18 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 6,285.7 (sign-off)
    * - build-3
      - both
-     - third clean ``make signoff`` (commit 46e17c6), over two sessions in one clone: tile rebuilt byte for
-       byte, SIGNOFF PASS again; top through global route, route stage (2 violations) and the ECO (504 nets
-       changed; its route left 2 violations at a tile-edge strip); ECO again with the strip bands of commit
-       4a563f9; the rest in progress (runs/build-3.rst)
-     - met (global route)
+     - third clean ``make signoff`` (commit 46e17c6, resumed at 4a563f9 and 29781c0), over three sessions in
+       one clone: tile rebuilt byte for byte, SIGNOFF PASS again; top through every stage (route stage 2
+       violations, ECO and post-route round routed clean) to its whole sign-off run (``--record``): electrical
+       open (6 slew pins at SS, worst 343.4 ps), ir under the limit (1.87%, 1.68%) with its stale pending row
+       failing it, the rest passed; own checks: flat setup -80.9 ps at SS into tile 0's ``res_beat[1]``
+       (runs/build-3.rst)
+     - +33.5 (sign-off); flat -80.9
      - 0
-     - -2.1 (route stage's SPEF, FF)
+     - +2.1 (sign-off)
      - 0
-     - 2 (route stage)
-     -
+     - 0
+     - 6,220.8 (sign-off)
    * - top-vt
      - ustka_attn
      - probes: SLVT twins for the drivers of slew misses on routed wires; on top-split's final database 9 pins

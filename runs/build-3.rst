@@ -9,7 +9,7 @@ How the build ran
 -----------------
 
 The build does not fit in one working session (about eight hours, runs/release-1.0.rst, Flow time), so it
-ran in two make invocations in the same clone and build folder. The flow's stamps hold the content of each
+ran in several make invocations in the same clone and build folder. The flow's stamps hold the content of each
 stage's inputs, so a stage is redone only when an input changed.
 
 - 22:42 to 23:13 UTC on 26 December: ``make signoff`` from the empty folder. The tile was built from RTL
@@ -138,7 +138,106 @@ After the resume
      - DRT-1231 on ``q_row\[260\]$_DFF_P_/SE`` at 90% of the first pass, as in the first run; noted, and the
        stage ended to be run again
    * - ECO, route, second session
-     - running
-     -
-     - violations after the first four passes 19,018 2,174 1,269 448, against 14,948 1,740 1,166 428 in the
-       first run, which had 162 nets fewer to route
+     - stopped
+     - about 08:00
+     - violations after the first seven passes 19,018 2,174 1,269 448 257 111 62, against 14,948 1,740 1,166
+       428 197 91 37 in the first run, which had 162 nets fewer to route; ended with the working session
+
+The third invocation
+--------------------
+
+At 08:22 on 27 December ``make signoff`` was started again in the same clone and folder, at commit 4a563f9.
+It kept every stage up to the ECO's repair (``7_eco_placed.odb``) and redid the tile's sign-off run (SIGNOFF
+PASS, 27 checks) and the proofs, which have no stamp. At 10:53 it was started once more, at commit 29781c0,
+after the post-route round had stopped (below); that commit changes only the round's script, and the stages
+before the round were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Ended (UTC)
+     - At its end
+   * - ECO, route, first session
+     - 23.4
+     - 08:50
+     - 1,479 signal nets without wires; DRT-1231 on ``q_row\[260\]$_DFF_P_/SE`` at 90% of the first pass, as
+       in both earlier sessions (15,325 violations by then); noted, and the stage ended to be run again
+   * - ECO, route, second session
+     - 98.0
+     - 10:28
+     - the wires of 3 of the noted cell's 5 nets taken up first; violations after each pass 19,018 2,174
+       1,269 448 257 111 62 57 57 2 2 0; setup and hold met at SS and FF on its extracted wires
+   * - post-route round, at commit 4a563f9
+     - about 2
+     - 10:30
+     - on the ECO's extracted wires 67 pins over the slew limit at SS (worst 481.7 ps at ``_32916_/A``),
+       setup and hold met at SS, FF and TT, clock pins at most 34.7 ps at TT; 23 SLVT swaps left 45 pins and
+       61 resizes 8; then ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'load_slew3389/Y' and net 'net3389' at grid (430065, 269325): found route to 1 pins, expected 17`` in
+       the first repair_design, and the stage stopped
+   * - post-route round, at commit 29781c0
+     - 108.9
+     - 12:48
+     - 23 SLVT swaps, 61 resizes, 8 long nets split by a buffer, 1 hold buffer; no pin over the slew,
+       capacitance or fanout limit before its route (ECO wires, with estimates for the changed nets); 48 cells
+       new or resized, 93 nets changed and the noted cell's 5 nets taken up; its detailed route took 103.1
+       min, violations after each pass 3,191 442 290 115 67 43 40 42 17 12 11 6 5 5 0; on its own extracted
+       wires setup and hold met at SS, FF and TT, clock pins at most 34.7 ps at TT, and 12 pins over the
+       slew limit at SS (worst 351.5 ps at ``_32918_/C``)
+   * - final stage
+     - about 6
+     - 12:55
+     - 7 slew-miss drivers swapped to SLVT on the round's extracted wires (12 pins to 6), kept, since setup
+       and hold were unchanged at each corner: setup +33.5 ps at SS, hold +2.1 ps at FF (+19.0 at SS, +10.7
+       at TT)
+
+The round's stop at commit 4a563f9 was read in six scratch sessions on the ECO's database, each run to the end
+of the round's repair at four or six threads. With repair_design straight after the first SLVT swaps; with the
+incremental global route closed and opened again after each resize pass; with the first repair_design left
+out (it then stopped in the second, after hold repair); and with the parasitics source set to placement or to
+detailed routing once the incremental route was open, each stopped with the same line on the same net.
+``net3389`` has 18 pins: ``load_slew3389`` (a BUFx12f that repair_design added in an earlier stage) drives
+the scan-enable pins of 16 query and K/V registers and ``load_slew3388``. The round had not changed it. Its 27
+guides in the database were listed (M1 to M3 over the driver's grid cell and across to the loads), but not
+checked pin by pin, and why the router's tree reaches only one pin was not found. With no repair_design at all, the swaps, resizes and splits left no
+pin over the slew, capacitance or fanout limit, with setup +32.5 ps and hold +2.2 ps, and that is the round of
+commit 29781c0.
+
+The top's sign-off and the own checks
+-------------------------------------
+
+The make's own sign-off run of the top (default folder) and ``signoff run signoff/ustka_attn.toml --record
+-j 6`` (own folder) were started side by side at 12:55. The make's run was ended by the kernel's out-of-memory
+killer at 13:10 (its Python process at 13.4 GB), and the make with it; two sign-off runs of the top do not fit
+in this machine's 47 GB together. The ``--record`` run went on and ended at 14:00 (64 min, with DRC the last
+check):
+
+- **SIGNOFF FAIL**, 26 checks passed. ``electrical`` is open: 6 pins over the slew limit at SS (worst 343.4 ps
+  at ``_28322_/Y`` and ``place12741/A``, at most 320), in func and shift, and none at TT or FF. ``ir`` fails
+  only because it measured under the limit while the pending list still held its row ("nothing fails under
+  the pending row ustka_attn:ir: remove the row"): 1.87% on VDD and 1.68% on VSS, at most 2%. The row is
+  now removed.
+- Setup +33.5 ps at SS and hold +2.1 ps at FF (the final stage's own figures, to the tenth), 50,624 endpoints,
+  cell area 6,220.8 um2, wire length 1.489 m, power 384.9 mW (estimate), die area 187,184 um2 (goal met). DRC,
+  LVS, routing, equivalence, gate-level simulation and mutants pass (the top's one survivor, ``late_q``, as
+  before). The figures are in runs/signoff.csv.
+
+``make checks-signoff`` (four threads, 13:44 to 14:04, beside the ``--record`` run) ended in OWN CHECKS FAIL
+on two checks:
+
+- check-flat-timing: func at SS, core_clk setup **-80.9 ps** (TT +80.3, FF +168.4; hold +25.3, +10.7 and
+  +2.1 ps; shift met at every corner). The three worst paths end in ``u_result.beat[1]`` of tiles 0, 4 and
+  5, where sign-off, reading the tile's views, has +33.5, +41.5 and +127.0 ps: 114, 112 and 132 ps apart.
+  Each starts at the top's ``res_beat[1]`` register, whose ``place14725`` (BUFx5) drives 120.4 fF over four
+  tile pins; in flat timing the step from its output to the output of the tile's first input buffer
+  (``hold1826``) takes 611.0 ps at SS. The view times the tile's ``res_beat[1]`` pin with a setup figure that
+  does not grow with the pin's slew (the views are written at 0 ps input slew), so the long wire's slew into
+  the tile's input buffers is seen only flat. Run top-split's flat timing had +5.4 ps on the same check; how
+  this net's wires changed between the two layouts was not traced.
+- check-ir-split: it reads the top's IR figure from the make's own sign-off folder, which the killed run had
+  emptied. It is run again once that run is.
+
+The other own checks passed: tile fanout, Vt mix (2,757 of 542,156 cells SLVT, 0.51%), four-state reset,
+scan shift through every chain, the flat comparison (it lists the paths above) and the floorplan check.

@@ -8,7 +8,7 @@ the sequencer, the K/V and query broadcast, the normalizer, the control ring and
 
 ![ustka_attn, routed](runs/ustka_attn.png)
 
-The routed top of run top-split (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
+The routed top of run build-3 (433.3 x 432.0 um), without the M8 and M9 supply straps. The sixteen tiles are
 outlined in blue, the ten SRAMs in orange and the 30 x 30 um keep-out at the south-east corner in red. The
 routed tile alone is in `runs/attn_tile.png`.
 
@@ -26,7 +26,8 @@ final databases. Its record is runs/release-1.0.rst.
 - Top: run top-split is run top-resist's routed database (RTL with the second query broadcast stage, flow of
   commit b2481de, ECO of commit 45770a8) taken through the post-route round of commit caa84e5, which splits
   long nets over the slew limit (runs/top-split.rst). Its whole sign-off run ends in **SIGNOFF OPEN**, 27
-  checks passed, with two checks open, both in `signoff/pending`:
+  checks passed, with two checks open, both then in `signoff/pending` (the ir row has since been removed,
+  since run build-3 measured under the limit):
   - electrical: 9 pins over the slew limit at SS (worst 381.6 ps at `place12773/A`, at most 320), 3 at TT
     and 3 at FF. Four were over before the round and five are new after its routing (21 pins in run top-fix);
   - ir: 2.03% on VDD and 2.16% on VSS, at most 2%, in the station rows under tile row 2. This layout
@@ -42,7 +43,7 @@ final databases. Its record is runs/release-1.0.rst.
   split on the sum (0.54% + 2.16% = 2.70% of 3%).
 - The hand-off views (`make handoff`) were written from these two databases and read back once in OpenROAD
   and OpenSTA (runs/release-1.0.rst, Release 1.0).
-- No clean `make signoff` has yet reached a sign-off of the top:
+- Three clean `make signoff` builds were started, and only the third reached the top's sign-off:
   - the first, at commit 7ae59f3, stopped in the top's ECO, and its ECO run again at commit ebfe55a ended its
     incremental route with 10 violations at the tiles' edges (now obstructed on M2 by the floorplan);
   - the second, at commit 2d29a37 (own clock buffer for each SRAM, slew repair of what repair_design leaves at
@@ -50,20 +51,24 @@ final databases. Its record is runs/release-1.0.rst.
     global route, in its second repair round, on the router's own error GRT-0183 ("heap underflow during 3D
     maze routing"), which did not come back when the saved database was routed again in new sessions and
     whose cause is not known (runs/release-1.0.rst, The second build);
-  - the third, run build-3 (commit 46e17c6, tile outlines obstructed on M2 alone), runs over two working
-    sessions in one clone and build folder (runs/build-3.rst). It rebuilt the tile byte for byte and signed it
-    off again, passed the top's global-route stage (setup and hold met, 38 pins over the slew limit on its
-    wires) and its route stage (2 violations, at tile 9's west edge, on M4). Its ECO changed 504 nets, where
-    the first build's (commit ebfe55a) changed 1,818; slew misses on routed wires now get SLVT drivers before
-    any resize, which alone took that ECO from 1,818 to 990 nets on the first build's database
-    (runs/top-vt.rst). Its route met DRT-1231 once, ran again in a new session as the flow provides, and
-    ended with one violation of the same kind as the route stage's two, and its second incremental route
-    with two: VIA34s on M3 tracks inside a tile's open edge strip, their M4 enclosures 7 to 43 nm from the
-    tile's obstruction, where M4 asks 72 nm beside wide metal. The ECO now obstructs the inner 0.1 um of each
-    strip on the layers along it and routes the 162 nets near those bands again (commit 4a563f9). The build
-    was resumed from the ECO at that commit; its route, the post-route round, the top's sign-off run and the
-    own checks were still to come when this README was written.
-  What stands in the way: every detailed route of the routed top after a change takes about as long as a
+  - the third, run build-3 (commit 46e17c6, resumed at commits 4a563f9 and 29781c0 as the flow was mended),
+    ran over three working sessions in one clone and build folder (runs/build-3.rst). It rebuilt the tile
+    byte for byte and signed it off again at each make invocation, and took the top through every stage to
+    its sign-off: route stage 2 violations; ECO 504 nets changed and the 162 nets near the strip bands of
+    commit 4a563f9 routed again, 0 violations; post-route round (without repair_design, commit 29781c0, since
+    it stopped with RSZ-0074 on this layout) 93 nets changed, 0 violations; final stage 7 SLVT swaps. The
+    top's whole sign-off run on it (`--record`) ends in SIGNOFF FAIL, 26 checks passed: electrical is open
+    (6 pins over the slew limit at SS, worst 343.4 ps, none at TT or FF), and ir failed only on its stale
+    pending row, since it measured 1.87% on VDD and 1.68% on VSS, under the 2% limit (the row is now
+    removed). Setup +33.5 ps at SS, hold +2.1 ps at FF, DRC, LVS and the rest pass. `make checks-signoff`
+    on it fails flat timing: func at SS, core_clk setup -80.9 ps into `u_result.beat[1]` of tiles 0, 4 and
+    5, where sign-off on the tile's views reads +33.5 to +127.0 ps; the top's `res_beat[1]` buffer drives
+    120.4 fF over four tile pins, and the tile's views, written at 0 ps input slew, do not see the slew that
+    this wire brings into the tiles' input buffers. Its IR split check ran with no sign-off figure to read,
+    since the make's own sign-off run had been ended by the out-of-memory killer beside the `--record` run.
+  What stands in the way: on build-3's layout, the 6 slew pins (their drivers are SLVT already, so they
+  need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`; and
+  every detailed route of the routed top after a change takes about as long as a
   full route (the first pass alone takes 14 to 16 minutes at twelve threads, runs/eco-route.rst), a clean
   build therefore takes more than one working session, and the router's DRT-1231 (a pin without access
   point in a new session, on a pin that the route stage routed) costs a restart of a routing stage each time
@@ -74,8 +79,8 @@ final databases. Its record is runs/release-1.0.rst.
   rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
-top-split (recorded in runs/signoff.csv with this README) and tile-hold16 (its sign-off made again at commit
-58d64de, on the same database).
+top-split and tile-hold16 (its sign-off made again at commit 58d64de, on the same database) unless a row
+names run build-3, whose top figures are the ones in runs/signoff.csv with this README.
 
 **RTL freeze.** The RTL is frozen from the row-by-row result gather on. An RTL change needs a reason from a
 report, a review row or a failing test, named in its commit. Three have followed: the gather with constant
@@ -89,6 +94,7 @@ design review).
 | --- | --- | --- | --- |
 | Clock | core_clk 0.941 ns, ring_clk 5.0 ns | tile setup +55.8 ps (SS), hold +10.3 ps (FF), sign-off | tile-hold16 |
 | | | top setup +5.4 ps at SS, hold +0.8 ps at FF (sign-off); flat timing passes, worst core_clk setup +5.4 ps at SS and hold +0.8 ps at FF | top-split |
+| | | top setup +33.5 ps at SS, hold +2.1 ps at FF (sign-off); flat timing fails, core_clk setup -80.9 ps at SS into tile 0's `u_result.beat[1]`, hold +2.1 ps at FF | build-3 |
 | Throughput | 256 cycles per patch-head | 256 | bench `workload` |
 | Fixed latency | at most 30 cycles, read to accumulator | 23 cycles (RTL assertion); 1,163 cycles doorbell to first row at the ports | bench, all runs |
 | Lanes | 12 or 16 | 16 | |
@@ -99,7 +105,7 @@ design review).
 | Keep-out | 30 x 30 um at the south-east corner | no cell in it (floorplan check); no wire or strap since run top-query; no supply bump in sign-off's sources since run top-resist | floorplan check, top-query, top-resist |
 | SLVT share | at most 35% of cells | tile 0.4%, top 0.3%, whole design 0.41% (2,205 of 542,872) | `make check-vt-mix`, top-split |
 | Tile flop fanout | at most 32 sinks after cloning | worst 28 on the routed tile | `make check-tile-fanout` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.03% VDD and 2.16% VSS, over its share (sign-off) | tile-hold16, top-split |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.54% (sign-off); top 2.03% VDD and 2.16% VSS, over its share (sign-off, top-split); top 1.87% VDD and 1.68% VSS, within its share (sign-off, build-3) | tile-hold16, top-split, build-3 |
 | Port budgets | fab_* 470 ps, done 420 ps, ring_* 2.0 ns | met at every corner and mode, port skew within its limit (sign-off) | top-split |
 | Power | | tile 17.0 mW on the workload (sign-off); top 384.9 mW with its 16 tiles and the SRAMs, estimate (sign-off) | tile-hold16, top-split |
 
