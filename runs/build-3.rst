@@ -241,3 +241,19 @@ on two checks:
 
 The other own checks passed: tile fanout, Vt mix (2,757 of 542,156 cells SLVT, 0.51%), four-state reset,
 scan shift through every chain, the flat comparison (it lists the paths above) and the floorplan check.
+
+The slew at the tiles' inputs
+-----------------------------
+
+Sign-off's own path report for the worst flat path (func, SS) gives the slew at the tile pin:
+``g_lane[0].u_tile/res_beat[1]`` reads 1,379.9 ps, 460.5 ps of wire after ``place14725``. Neither sign-off's
+electrical check nor the flow's slew repairs judge it, because the tile's Liberty views give their input
+pins no ``max_transition``, so the 320 ps limit of the cell libraries does not reach them. A scratch session
+on the final database (SS, the post-route round's SPEF, ``get_property slew_max_rise/fall`` on every tile
+input pin) read 6,528 tile input pins, **1,760 over 320 ps** and 6,448 over 100 ps; the worst are the
+``res_beat`` pins (1,379.9 ps down to 612 ps on tiles 0 to 7), then K/V, ``q_scale`` and ``q_row`` pins of
+tiles 13 and 14 (up to 646 ps) and ``scan_in[0]`` of tile 6 (634.9 ps). The tile was closed with its inputs
+driven by a BUFx4 (its SDC's ``set_driving_cell``), and its views are written at 0 ps input slew, so the
+view-based timing of the top is right only while the top holds each tile pin near that slew. The flow does
+not yet do so: that is the cause of the flat setup miss, and it is the first thing to mend in the top's
+repairs (a slew limit on the tile pins in each repair round, or one written into the views).

@@ -67,8 +67,11 @@ final databases. Its record is runs/release-1.0.rst.
     this wire brings into the tiles' input buffers. Its IR split check ran with no sign-off figure to read,
     since the make's own sign-off run had been ended by the out-of-memory killer beside the `--record` run.
   What stands in the way: on build-3's layout, the 6 slew pins (their drivers are SLVT already, so they
-  need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`; and
-  every detailed route of the routed top after a change takes about as long as a
+  need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`. The
+  second has a cause that no check judges: the tiles' Liberty pins carry no slew limit, and on build-3's
+  final database 1,760 of the 6,528 tile input pins read over 320 ps at SS (worst 1,379.9 ps, a scratch
+  session, runs/build-3.rst), where the tile was closed with BUFx4-driven inputs. The flow's repairs do not
+  yet hold the tile pins to a slew. And every detailed route of the routed top after a change takes about as long as a
   full route (the first pass alone takes 14 to 16 minutes at twelve threads, runs/eco-route.rst), a clean
   build therefore takes more than one working session, and the router's DRT-1231 (a pin without access
   point in a new session, on a pin that the route stage routed) costs a restart of a routing stage each time
