@@ -598,6 +598,17 @@ swaps first, and the final stage swaps the drivers of any pin that the round's o
 on the round's extracted wires, and puts the swaps back if hold or setup at any corner ends worse and below
 zero (runs/top-vt.rst). The SLVT share stays far under its 35% limit.
 
+**Slew at the tile pins.** The tile's Liberty views time each input with scalar setup and hold figures, taken
+at 0 ps of input slew, and the tile was closed with its inputs driven by a BUFx4. The views are therefore
+right only while the top holds each tile pin to a modest slew. Written as they come from write_timing_model,
+they give their pins no max_transition, so the top's slew repairs and sign-off's electrical check held no tile
+pin to any slew: on run build-3's final top, 1,760 of the 6,528 tile input pins read over 320 ps at SS, up to
+1,379.9 ps at tile 0's ``res_beat[1]``, and flat setup there missed by 80.9 ps where the views read +33.5 ps
+(runs/build-3.rst). Each view's data inputs now carry the cell libraries' 320 ps as max_transition (the
+limit is written in after write_timing_model), so every repair round at the top and sign-off judge them like
+any cell pin. How far flat timing and the views stay apart at pins near 320 ps has not been measured; a
+tighter limit is the next step if flat timing still misses.
+
 **Top grid.** Each rail has a 16 um bump every 50 um in both directions, the two rails offset by 25 um.
 The straps are:
 

@@ -29,15 +29,15 @@ $(TOP)/place.md5: $(TOP)/3_pdn.odb FORCE
 $(TOP)/cts.md5: $(TOP)/4_place.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/cts.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/groute.md5: $(TOP)/5_cts.odb FORCE
-	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< flow/ustka_attn/groute.tcl flow/ustka_attn/slew.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/droute.md5: $(TOP)/6_groute.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/route.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco.md5: $(TOP)/7_route.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_route.spef $(TOP)/reports/7_route_drc.rpt flow/ustka_attn/eco.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_route.spef $(TOP)/reports/7_route_drc.rpt flow/ustka_attn/eco.tcl flow/ustka_attn/slew.tcl flow/ustka_attn/reroute.tcl $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/eco_route.md5: $(TOP)/7_eco_placed.odb FORCE
 	@flow/lib/stamp $@ $< flow/ustka_attn/eco_route.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 $(TOP)/fix.md5: $(TOP)/7_eco.odb FORCE
-	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
+	@flow/lib/stamp $@ $< $(TOP)/7_eco.spef flow/ustka_attn/fix.tcl flow/ustka_attn/slew.tcl flow/ustka_attn/reroute.tcl flow/lib/reroute $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_TILE_VIEW_FILES)
 # The final stage times the round's extracted wires for its last slew swaps.
 $(TOP)/final.md5: $(TOP)/7_fix.odb FORCE
 	@flow/lib/stamp $@ $< $(TOP)/7_fix.spef flow/ustka_attn/final.tcl flow/ustka_attn/slew.tcl flow/lib/stream.py $(TOP_LIB) $(TOP_SDC) $(TOP_SCAN_SDC) \
