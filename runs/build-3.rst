@@ -237,7 +237,11 @@ on two checks:
   the tile's input buffers is seen only flat. Run top-split's flat timing had +5.4 ps on the same check; how
   this net's wires changed between the two layouts was not traced.
 - check-ir-split: it reads the top's IR figure from the make's own sign-off folder, which the killed run had
-  emptied. It is run again once that run is.
+  emptied.
+
+At commit 5b30b44, with the ir row removed from the pending list, ``make top-signoff`` ran again on the same
+databases (14:05 to 14:43) and ended in **SIGNOFF OPEN**, 28 checks passed, open only on electrical (the same
+6 pins at SS), with IR 1.875% on VDD. ``make check-ir-split`` then passed: 0.54% + 1.875% = 2.415% of 3%.
 
 The other own checks passed: tile fanout, Vt mix (2,757 of 542,156 cells SLVT, 0.51%), four-state reset,
 scan shift through every chain, the flat comparison (it lists the paths above) and the floorplan check.

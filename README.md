@@ -57,15 +57,21 @@ final databases. Its record is runs/release-1.0.rst.
     its sign-off: route stage 2 violations; ECO 504 nets changed and the 162 nets near the strip bands of
     commit 4a563f9 routed again, 0 violations; post-route round (without repair_design, commit 29781c0, since
     it stopped with RSZ-0074 on this layout) 93 nets changed, 0 violations; final stage 7 SLVT swaps. The
-    top's whole sign-off run on it (`--record`) ends in SIGNOFF FAIL, 26 checks passed: electrical is open
-    (6 pins over the slew limit at SS, worst 343.4 ps, none at TT or FF), and ir failed only on its stale
-    pending row, since it measured 1.87% on VDD and 1.68% on VSS, under the 2% limit (the row is now
-    removed). Setup +33.5 ps at SS, hold +2.1 ps at FF, DRC, LVS and the rest pass. `make checks-signoff`
-    on it fails flat timing: func at SS, core_clk setup -80.9 ps into `u_result.beat[1]` of tiles 0, 4 and
+    top's whole sign-off run on it (`--record`) ended in SIGNOFF FAIL, 26 checks passed, since ir measured
+    1.87% on VDD and 1.68% on VSS, under the 2% limit, while the pending list still held its row. With the
+    row removed, `make top-signoff` on the same database ends in **SIGNOFF OPEN**, 28 checks passed, open
+    only on electrical (6 pins over the slew limit at SS, worst 343.4 ps, none at TT or FF). Setup +33.5 ps
+    at SS, hold +2.1 ps at FF, DRC, LVS, IR and the rest pass. `make checks-signoff` on it fails flat
+    timing: func at SS, core_clk setup -80.9 ps into `u_result.beat[1]` of tiles 0, 4 and
     5, where sign-off on the tile's views reads +33.5 to +127.0 ps; the top's `res_beat[1]` buffer drives
     120.4 fF over four tile pins, and the tile's views, written at 0 ps input slew, do not see the slew that
-    this wire brings into the tiles' input buffers. Its IR split check ran with no sign-off figure to read,
-    since the make's own sign-off run had been ended by the out-of-memory killer beside the `--record` run.
+    this wire brings into the tiles' input buffers. Its IR split check first ran with no sign-off figure to
+    read, since the make's own sign-off run had been ended by the out-of-memory killer beside the `--record`
+    run; after `make top-signoff` it passes (0.54% + 1.875% = 2.415% of 3%). Every other own check passes.
+  - the tiles' views now give each data input a max_transition of 320 ps (commit e0cfeeb, doc/plan.rst, Slew
+    at the tile pins), so that the top's repairs and sign-off hold the tile pins to a slew. A fourth clean
+    build (run build-4) was started from that commit; its tile is byte for byte build-3's, with the views
+    differing only by the 407 limits.
   What stands in the way: on build-3's layout, the 6 slew pins (their drivers are SLVT already, so they
   need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`. The
   second has a cause that no check judges: the tiles' Liberty pins carry no slew limit, and on build-3's
