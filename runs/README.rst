@@ -204,8 +204,8 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
        one clone: tile rebuilt byte for byte, SIGNOFF PASS again; top through every stage (route stage 2
        violations, ECO and post-route round routed clean) to its whole sign-off run (``--record``): electrical
        open (6 slew pins at SS, worst 343.4 ps), ir under the limit (1.87%, 1.68%) with its stale pending row
-       failing it, the rest passed; own checks: flat setup -80.9 ps at SS into tile 0's ``res_beat[1]``
-       (runs/build-3.rst)
+       failing it, the rest passed; with the row removed, SIGNOFF OPEN, 28 passed, electrical open; own
+       checks: flat setup -80.9 ps at SS into tile 0's ``res_beat[1]``, the rest pass (runs/build-3.rst)
      - +33.5 (sign-off); flat -80.9
      - 0
      - +2.1 (sign-off)
