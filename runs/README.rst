@@ -212,6 +212,16 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 0
      - 0
      - 6,220.8 (sign-off)
+   * - build-4
+     - both
+     - fourth clean ``make signoff`` (commit e0cfeeb, tile views with a 320 ps limit on each input): tile
+       SIGNOFF PASS, top in its global-route stage at the end of the session (runs/build-4.rst)
+     - -33.9 (clock tree)
+     - -851.4
+     - met (clock tree)
+     -
+     -
+     -
    * - top-vt
      - ustka_attn
      - probes: SLVT twins for the drivers of slew misses on routed wires; on top-split's final database 9 pins
