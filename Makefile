@@ -41,7 +41,7 @@ ci-function:
 	signoff run signoff/ustka_attn.toml --only lock,design,bench,mutants,coverage -j $(FLOW_THREADS) --out build/signoff/ci/ustka_attn
 	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage -j $(FLOW_THREADS) --out build/signoff/ci/attn_tile
 
-ci-checks: check-tile-fanout check-reset-xcheck
+ci-checks: check-tile-fanout check-reset-xcheck check-crossing
 
 ci-top-floorplan: tile-views-early
 	$(MAKE) TOP_TILE_VIEWS=$(TILE)/early top-pdn

@@ -118,8 +118,10 @@ C2 are the faults found, and C3 to C5 record the kinds of case that were worked 
    * - R17
      - A one-sided reset changes a held word while the other side captures it, giving a mix of bits.
      - moderate
-     - Held words are not reset, only toggles, synchronizers and receiving registers.
-     - No simulation can show it. The sign-off crossing check holds the structure.
+     - Held words are not reset, only toggles, synchronizers and receiving registers. ``core_rst_n`` lasts
+       at least 24 cycles, longer than the ring's answer to the transfer that a core reset starts.
+     - ``make check-crossing`` (every capture of a held word at least 941 ps after it changed, 400 resets
+       of each kind at their minimum lengths). The sign-off crossing check holds the structure.
    * - R18
      - A fabric that serves the drain only after its pending write deadlocks against a held-off write.
      - moderate

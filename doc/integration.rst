@@ -224,7 +224,7 @@ own clock, and that clock must run while the reset is low.
      - Minimum low time
    * - ``core_rst_n``
      - ``core_clk``
-     - 8 cycles
+     - 24 cycles, with ``ring_clk`` running
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 cycles

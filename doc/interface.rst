@@ -32,7 +32,7 @@ output the same way.
      - in
      - 1
      - core_clk
-     - Active low, synchronous, at least 8 cycles
+     - Active low, synchronous, at least 24 cycles
    * - ``ring_clk``
      - in
      - 1
@@ -393,8 +393,9 @@ Where requests meet
      - Served as usual. The other domain's words are the ones last received until the reset side sends
        again.
    * - Reset of one domain during a transfer of the configuration or status word
-     - The other side never captures a mix of two words, because the held words are not reset (R17). The
-       word in flight may be sent once more, and both sides agree again within one round trip (R14).
+     - The other side never captures a mix of two words, because the held words are not reset and each
+       reset outlasts the other side's answer to the transfer that it starts (R17). The word in flight may
+       be sent once more, and both sides agree again within one round trip (R14).
 
 Load window
 -----------

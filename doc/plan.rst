@@ -400,10 +400,17 @@ tree.
   logic behind them is reset, and rise no earlier than the edge on which that logic leaves reset. No fabric
   port accepts a transfer while the logic behind it is in reset (R16). The ring has no handshake, and the
   stations ignore ``ring_shift``, ``ring_capture`` and ``ring_update`` while they are in reset.
-- ``core_rst_n`` must be low for at least 8 ``core_clk`` cycles. The deepest core flops (inside the tiles)
-  see the reset up to five cycles after the boundary register, so a pulse of 8 cycles keeps every core flop
-  in reset at the same time for at least three cycles, and no unit leaves reset while a unit that feeds it has
-  not yet entered it.
+- ``core_rst_n`` must be low for at least 24 ``core_clk`` cycles, with ``ring_clk`` running at its period.
+  The length is set by the crossings (below). A core reset alone starts one more transfer in each of them.
+  The status request falls on the edge after the boundary register takes the reset, and a configuration
+  acknowledge given on the edge that takes it can still reach the ring as a one-cycle pulse. The ring
+  answers within three ``ring_clk`` cycles of that fall (two ``attn_sync`` stages and the edge that captures
+  or loads), 15.0 ns. Its answer must then stand for the 941 ps that the constraints allow a toggle or a held
+  word to cross, before the core's first edge out of reset samples it or loads a held word. That edge comes
+  N cycles after the fall for a reset of N cycles, so N must be at least 17 (16.0 ns), and the 24 cycles
+  (22.6 ns) leave more than one ``ring_clk`` cycle spare. The deepest core flops
+  (inside the tiles) see the reset up to five cycles after the boundary register, so every core flop is in
+  reset at the same time for at least 19 cycles.
 - ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The ring flops are at most two stages from
   the boundary register, which gives the same two cycles of overlap.
 
@@ -442,9 +449,11 @@ from the core to the ring. Each uses a free-running toggle handshake through ``a
 - The receiver captures the held word when the synchronized request differs from its acknowledge, and then
   sets the acknowledge equal to it. The held word is stable (qualified) while it is captured.
 - The held words are not reset. Only the toggles, the synchronizer flops and the receiving registers are,
-  so a reset of one side never changes a held word while the other side may capture it (R17). After a reset
-  of one side the two toggles may disagree, which costs at most one extra transfer and never leaves the
-  sides disagreeing (R14).
+  so a reset of one side never changes a held word while the other side may capture it (R17). This needs
+  each reset to last its minimum (Clocks, modes and resets), so that the other side has answered the
+  transfer that the reset started before the reset side loads or captures again. After a reset of one side
+  the two toggles may disagree, which costs at most one extra transfer and never leaves the sides
+  disagreeing (R14).
 - The ring configuration register is reset to its defaults, and the held word is loaded from it when a
   transfer starts, so the first word that the ring sends after power-up carries the defaults (S3).
 - The core samples its received configuration at each head start.
@@ -663,6 +672,13 @@ errors, the port-level figure L, and prints ``FIGURE patch_head_cycles N`` from 
 with sixteen lanes). Its runs are ``workload``, ``burst_table``, ``reset_core``, ``reset_ring``,
 ``reset_both``, ``backpressure``, ``extremes``, ``duplicates``, ``reversed``, ``ring_config``, ``latency``
 and ``late_start``. The design review table lists which run covers which hazard.
+
+The crossings are also tested on the ring station alone (``tb/ring_crossing_tb.sv``, ``make check-crossing``),
+where the testbench can see the held words. Both clocks run free at their periods, the status and the ring
+configuration register change on almost every cycle, and 400 resets of each kind (core alone, ring alone,
+both) come at their minimum lengths after random gaps, so that they fall in every phase of the two clocks and
+in every cycle of a transfer. The test fails if any edge that captures a held word comes less than 941 ps
+after that word changed.
 
 The tile is tested where it stands in the top, with the runs ``workload`` and ``extremes``. Besides its
 vectors, ``extremes`` runs heads of the bench's own, with scales that give every radix-4 digit code of the

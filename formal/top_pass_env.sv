@@ -22,7 +22,7 @@ module top_pass_env
 
   localparam int COUNT_W  = 8;
   localparam int SETTLED  = 70;
-  localparam int RESET_TO = 8;         // core_rst_n low for its minimum of 8 cycles at power-up
+  localparam int RESET_TO = 8;         // power-up reset of at least 8 cycles, shorter than the minimum
   localparam int CHECK_AT = 11;
   localparam int QUIET    = 30;        // no key in the cycles after a tile's reset
 

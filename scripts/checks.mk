@@ -17,7 +17,7 @@ FLOORPLAN_TILE_DB ?= $(CHECK_TILE)/4_place.odb
 XCHECK_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   $(wildcard tb/models/*.v)
 
-.PHONY: checks checks-signoff check-tile-fanout-synth check-tile-fanout check-vt-mix check-reset-xcheck check-scan-tile \
+.PHONY: checks checks-signoff check-tile-fanout-synth check-tile-fanout check-vt-mix check-reset-xcheck check-crossing check-scan-tile \
         check-scan-top check-ir-split check-floorplan check-flat-timing check-flat-compare report-cells
 
 # Each check stands alone and runs on what is built. None of them starts a flow stage.
@@ -38,6 +38,17 @@ check-reset-xcheck:
 	@tail -n 25 $(CHECK_DIR)/reset_xcheck.log
 	@! grep -q '^ERROR' $(CHECK_DIR)/reset_xcheck.log
 	@grep -q '^RESET XCHECK PASS' $(CHECK_DIR)/reset_xcheck.log
+
+# The crossings of the ring station alone, with each reset at its specified minimum.
+CROSSING_FILES := rtl/attn_sync.sv rtl/attn_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/attn_ring.sv
+CROSSING_ARGS ?= +resets=400 +seed=1
+
+check-crossing:
+	@mkdir -p $(CHECK_DIR)
+	iverilog -g2012 -s ring_crossing_tb -o $(CHECK_DIR)/ring_crossing.vvp $(CROSSING_FILES) tb/ring_crossing_tb.sv
+	vvp -n $(CHECK_DIR)/ring_crossing.vvp $(CROSSING_ARGS) > $(CHECK_DIR)/ring_crossing.log || { tail -n 20 $(CHECK_DIR)/ring_crossing.log; exit 1; }
+	@tail -n 20 $(CHECK_DIR)/ring_crossing.log
+	@grep -q '^CROSSING PASS' $(CHECK_DIR)/ring_crossing.log
 
 check-scan-tile:
 	scripts/scan_shift.sh attn_tile $(SCAN_TILE_DB)
@@ -92,7 +103,7 @@ report-cells:
 # check runs, and the target fails if any of them failed. The top's scan check runs the tile's first.
 SIGNOFF_TILE_DB ?= $(CHECK_TILE)/8_final.odb
 SIGNOFF_TOP_DB ?= $(CHECK_TOP)/8_final.odb
-SIGNOFF_CHECKS := check-tile-fanout check-vt-mix check-reset-xcheck check-scan-top check-ir-split check-flat-timing \
+SIGNOFF_CHECKS := check-tile-fanout check-vt-mix check-reset-xcheck check-crossing check-scan-top check-ir-split check-flat-timing \
   check-flat-compare check-floorplan
 
 checks-signoff:
@@ -107,7 +118,7 @@ checks-signoff:
 	echo "OWN CHECKS PASS"
 
 # ALL THAT APPLIES
-CHECKS_BUILT := check-reset-xcheck
+CHECKS_BUILT := check-reset-xcheck check-crossing
 CHECKS_BUILT += $(if $(wildcard $(CHECK_TILE)/1_synth.v),check-tile-fanout-synth)
 CHECKS_BUILT += $(if $(wildcard $(CHECK_TILE)/4_place.odb),check-tile-fanout check-scan-tile)
 CHECKS_BUILT += $(if $(wildcard $(CHECK_TILE)/[0-9]_*.odb),$(if $(wildcard $(CHECK_TOP)/[0-9]_*.odb),check-vt-mix))

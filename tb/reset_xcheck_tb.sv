@@ -8,7 +8,7 @@ module reset_xcheck_tb;
   localparam int  TOP_CHAINS = 9;
   localparam real CORE_HALF_NS = 0.4705;
   localparam real RING_HALF_NS = 2.5;
-  localparam int  CORE_RESET_CYCLES = 8;
+  localparam int  CORE_RESET_CYCLES = 24;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  CORE_CHECK_CYCLES = 2000;   // about 380 ring_clk cycles alongside
   localparam int  REPORT_LIMIT = 20;

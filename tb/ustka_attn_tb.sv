@@ -6,7 +6,7 @@ module ustka_attn_tb;
   localparam int POINTS              = 256;
   localparam int HEAD_CYCLES         = 1024;
   localparam int PORT_LATENCY        = 1163;        // L of the specification (Key pipeline)
-  localparam int CORE_RESET_CYCLES   = 8;
+  localparam int CORE_RESET_CYCLES   = 24;
   localparam int RING_RESET_CYCLES   = 4;
   localparam int ROUND_TRIP_RING     = 10;        // ring_clk cycles
   localparam int READY_AFTER_RESET   = 8;         // core_clk cycles after core_rst_n rises

@@ -144,13 +144,13 @@ post-route round's splits of long nets.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file; `attn_pkg.sv` holds sizes and formats |
-| `tb/` | the top-level testbench, the four-state reset bench, and behavioural models for our own simulations |
+| `tb/` | the top-level testbench, the four-state reset bench, the ring crossing bench, and behavioural models for our own simulations |
 | `model/` | the bit-exact Python model, its bound check, and the generator of `tests/cases/` |
 | `tests/` | model tests (`tests/model`) and the bench's vectors (`tests/cases`, generated) |
 | `constraints/` | SDC per level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | the Tcl flow: `flow/lib` shared procedures, `flow/attn_tile` and `flow/ustka_attn` per stage, `flow/handoff.mk` |
 | `formal/` | SBY proofs of the surviving mutants and of the top's drive of a tile that they assume |
-| `scripts/` | own checks (fanout, Vt mix, scan shift, four-state reset, IR split, floorplan, flat timing and its comparison), the cell report and the layout picture |
+| `scripts/` | own checks (fanout, Vt mix, scan shift, four-state reset, ring crossing, IR split, floorplan, flat timing and its comparison), the cell report and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -167,7 +167,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests and the bound check, `signoff run --only lock,design,bench,coverage` at both levels
 with mutants over all modules at the top, the tile's flow through global placement with its floorplan, scan
-and fanout checks and early sign-off, the four-state reset check, early sign-off of the synthesized top, and
+and fanout checks and early sign-off, the four-state reset check, the ring crossing check, early sign-off of the synthesized top, and
 the top's floorplan check on early tile views.
 
 Other targets:
@@ -180,6 +180,7 @@ Other targets:
 | `make top-fix` | the top's post-route round on the ECO's database, which `make top` runs before the final stage |
 | `make top-power-sources` | the supply bumps in `signoff/ustka_attn.toml`, from the top's grid |
 | `make signoff` | the tile from RTL to GDS and its views; then the tile's whole sign-off run and `make formal` beside the top's build to GDS; then the top's whole sign-off run and `make checks-signoff` |
+| `make check-crossing` | the ring station's handshakes with each reset alone and both together at their minimum lengths; fails on any capture less than 941 ps after its held word changed |
 | `make checks-signoff` | every own check on both levels' final databases; starts no flow stage |
 | `make check-flat-timing` | flat timing of both levels in sta, func and shift at ss, tt and ff |
 | `make check-flat-compare` | the ten worst flat paths of each mode and corner beside the sign-off figures |
