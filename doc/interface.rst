@@ -122,8 +122,8 @@ Fabric write port
 
 The port takes beats in order. A beat that is held holds every later beat behind it, whatever its buffer.
 A held beat waits in the port's two registers (the boundary register and the skid buffer), so while it is
-held the port takes at most one more beat behind it. ``fab_wr_ready`` is high again from the edge that
-takes the held beat.
+held the port takes at most one more beat behind it. ``fab_wr_ready`` is low from the second cycle of the
+hold, and is high again from the edge that takes the held beat.
 
 .. list-table:: Address map, ``fab_wr_addr = {target, buffer, row}``
    :header-rows: 1
@@ -158,7 +158,8 @@ takes the held beat.
      -
      - Taken, dropped, sets ``addr_error``
 
-A table beat with row 64 to 255 is taken and dropped, and sets ``addr_error``. Each table word holds one
+A table beat with row 64 to 255 is taken and dropped at the decode at once, whatever the staging register
+and the buffer hold, and sets ``addr_error``. Each table word holds one
 slot in curve order:
 
 .. list-table:: Table word
@@ -242,7 +243,8 @@ chain bit 47 - i (``st[31 - i]`` for i < 32, then ``cfg[47 - i]``) in cycle n + 
    * - 1
      - ``table_check_en``
      - 1
-     - Enables ``table_error`` for unnamed points (the zero row is sent either way)
+     - Enables ``table_error`` for unnamed points (the zero row is sent either way). A head's zero rows
+       follow its own sampled setting, also when they drain after the next head start
    * - 2
      - ``error_clear``
      - 0
@@ -273,7 +275,8 @@ and its order check only from the next head.
      - Sticky. A code tag decrease inside a patch of a patch-order head, found as pass 0 reads the table
    * - 1
      - ``table_error``
-     - Sticky. A zero row for an unnamed point was drained
+     - Sticky. Set when the drain reads the zero row of an unnamed point, up to four rows ahead of its
+       handshake
    * - 2
      - ``addr_error``
      - Sticky. A beat to a reserved target or a table row above 63 was dropped
@@ -400,34 +403,38 @@ Where requests meet
 Load window
 -----------
 
-A head takes 1,024 cycles. Counting from the first key of a head on buffer b, the table of b is free from
-cycle 832 and its Q, K and V from cycle 1,042. The next head on b must be committed before its first
-queries are gathered, in the last pass of the head in between, from cycle 1,984. That leaves 942 cycles for
-Q, K and V and 1,152 for the table. The derivation is in the Ustka-ATTN specification (Buffers and heads).
+A head takes 1,024 cycles. Counting from the first key of a head on buffer b, the port takes table beats of
+b from cycle 832 and its Q, K and V beats from cycle 1,042. The next head on b follows without a gap if its
+doorbell is taken by cycle 2,013, three cycles before its first queries are gathered in the last pass of the
+head in between. That leaves 972 cycles for Q, K and V and 1,182 for the table, and each cycle later delays
+the head by one cycle. The derivation is in the Ustka-ATTN specification (Buffers and heads).
 
 These host orders sustain one head per 1,024 cycles:
 
 - Interleaved: each table beat followed by at least three Q, K or V beats, so that the staging register
-  never holds the port. 768 + 64 + 1 = 833 beats fit the window with 109 cycles to spare. The ``workload``
+  never holds the port. 768 + 64 + 1 = 833 beats fit the window with 139 cycles to spare. The ``workload``
   run sends one table beat ahead of every twelve Q/K/V beats.
 - No table: a head that keeps its buffer's table needs 769 beats.
-- Table first, as a burst, when the table changes only every other head or less. The burst takes 256
-  cycles and must come first, into the table's early window. Sent behind Q, K and V it misses the window by
-  83 cycles.
-
-A host that sends every head's table as a burst needs 1,025 cycles of port time per head and falls behind
-by at least one cycle per head. The ``burst_table`` run sends such heads.
+- Table first, as a burst, then Q, K, V and the descriptor. The decode takes one table beat in four cycles,
+  and takes Q, K and V beats while the staging register writes the last one, so the head needs 1,022 cycles
+  of port time from doorbell to doorbell. Started in the table's early window, it fits with 160 cycles to
+  spare. The ``burst_table`` run sends such heads. The same burst sent behind Q, K and V misses the window by
+  53 cycles.
 
 With ``fab_rd_ready`` held high, let D_n be the cycle of head n's doorbell handshake and F_n that of its
-first drained row. A head starts as soon as it is startable, so with no table words staged at the doorbell:
+first drained row. A head starts as soon as it is startable, so with no table word ahead of the doorbell:
 
 - F_0 = D_0 + L for a head that starts at idle.
 - F_n = max(D_n + L, F_(n-1) + 1,024) for a later head on the other buffer than the head before it.
 - F_n = max(D_n, F_(n-1) + 255) + L for a later head on the same buffer, which waits for the drain of the
   head before it. That head's last row is taken in cycle F_(n-1) + 255.
 
-When a table beat was taken in the four cycles before the doorbell, the doorbell commits up to three
-cycles later, and F_n lies between the figure for D_n and the figure for D_n + 3 (D_0 + L <= F_0 <= D_0 + L + 3
-at idle). L is the port-level figure of the Ustka-ATTN specification (Key pipeline). The testbench checks
-these figures in every run whose drain is always ready. The ``late_start`` run places doorbells on every
-cycle of the last frame of the head before, and the ``burst_table`` run checks its stall against them.
+A doorbell commits once no table word is ahead of it. F_n then lies between the figure for D_n and the
+figure for D_n + 3 when only staged words are ahead, and between the figures for D_n and D_n + 6 when a table
+beat still waits in the port's registers ahead of the doorbell (D_0 + L <= F_0 <= D_0 + L + 6 at idle). L is
+the port-level figure of the Ustka-ATTN specification (Key pipeline). The testbench checks these figures in
+every run whose drain is always ready. It takes a doorbell with a table beat in the four cycles before it as
+one behind staged words only, and a doorbell with none as one with no table word ahead. The bound of D_n + 6
+is not checked. The ``late_start`` run places doorbells on every
+cycle of the last frame of the head before, and the ``burst_table`` run checks them for heads that send
+their tables as bursts.

@@ -294,9 +294,11 @@ active query with the pass's first key, whose product already reads the shadow.
 At the ports, the figure L is the number of cycles from the handshake of a doorbell at idle to the
 handshake of the head's first drained row, with ``fab_rd_ready`` held high. It includes the commit, the
 query gather, the 1,024 cycles of the head, the last pass's result schedule and the drain pipeline.
-L is 1,163 cycles (``PORT_LATENCY`` in the package), for a doorbell taken with no table words staged.
-A doorbell taken while table words are still staged commits when the last word is written, which adds up
-to three cycles. The testbench checks L exactly, and the bound L to L + 3 behind a table beat.
+L is 1,163 cycles (``PORT_LATENCY`` in the package), for a doorbell with no table word ahead of it. A
+doorbell commits once no table word is ahead of it. Words still in the staging register add up to three
+cycles, and a table beat still waiting in the port's registers ahead of the doorbell adds up to six. The
+testbench checks L exactly, and the bound L to L + 3 behind a table beat taken in the four cycles before the
+doorbell.
 
 Result path
 ~~~~~~~~~~~
@@ -352,21 +354,27 @@ Counting cycle 0 as the first key's permutation read of a head on buffer b:
 Load window
 ~~~~~~~~~~~
 
-With heads on alternate buffers, head n + 1 runs in cycles 1,024 to 2,047 of this count, and the first
-queries of head n + 2 (on b again) are gathered in its last pass, from cycle 1,984. Head n + 2 must be
-committed by then to follow without a gap, which leaves a window of 1,984 - 1,042 = 942 cycles for its Q,
-K and V, and 1,984 - 832 = 1,152 cycles for its table (R6).
+With heads on alternate buffers, head n + 1 runs in cycles 1,024 to 2,047 of this count. The sequencer
+decides on the next head in cycle 31 of each key frame and gathers its first queries from cycle 32 (Query
+load), so head n + 2 (on b again) follows without a gap only if it is in the run queue at the decision in
+cycle 2,015, in the last frame of head n + 1. A descriptor taken at the port in cycle D is decoded in cycle
+D + 1 and in the run queue from cycle D + 2, so the doorbell must be taken by cycle 2,013. The port takes Q,
+K and V beats of b from cycle 1,042 and table beats from cycle 832, which leaves a window of
+2,013 - 1,042 + 1 = 972 cycles for Q, K and V, and 2,013 - 832 + 1 = 1,182 cycles for the table (R6). A
+later doorbell starts the head in the last frame as a late start, one cycle later for each cycle of delay.
 
 - Interleaved host: 768 Q/K/V beats, 64 table beats with at least three Q/K/V beats after each, and the
-  descriptor take 833 cycles of the port. They fit the window with 109 cycles to spare.
-- Table first: a table beat is written one word per cycle from the staging register, and a second table
-  beat waits until it is empty, so 64 table beats sent back to back hold the port for 256 cycles. Sent into
-  the table's early window they end by cycle 1,088, and Q, K, V and the descriptor end by cycle 1,857, 127
-  cycles before the gather. The same burst sent behind Q, K and V would end at 1,042 + 1,025 = 2,067, 83
-  cycles late.
-- A head that changes its table with a burst needs 1,025 cycles of port time, one more than a head takes.
-  A host that bursts every head's table therefore falls behind by at least one cycle per head, and the
-  ``burst_table`` run shows the cost. Heads that keep their buffer's table need 769 cycles.
+  descriptor take 833 cycles of the port. They fit the window with 139 cycles to spare.
+- Table first: a table beat is written one word per cycle from the staging register, and the decode takes
+  the next table beat on the edge that moves the last word, so 64 table beats sent back to back take 253
+  cycles at the decode. The port holds up to two beats ahead of the decode, and Q, K and V beats are taken
+  while the last table beat is written, so the head needs 253 + 769 = 1,022 cycles from its first table beat
+  to its doorbell. Started at cycle 832, the doorbell is taken in cycle 1,853, 160 cycles before the
+  deadline. A host that sends every head's table this way keeps one head per 1,024 cycles.
+- The same burst sent behind Q, K and V ends later: Q, K and V from cycle 1,042 take 768 cycles, the burst
+  253, and the descriptor waits three more cycles for the last table word, so the doorbell is taken in cycle
+  2,066, 53 cycles late.
+- Heads that keep their buffer's table need 769 cycles.
 
 The host orders that sustain the full rate, and the rule that the testbench checks, are in the Ustka-ATTN
 interface document (Load window).

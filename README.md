@@ -86,6 +86,15 @@ final databases. Its record is runs/release-1.0.rst.
   survivor and the tile's accumulator survivor are proved equivalent at the top's ports (`make formal`). For
   the tile's four reset survivors only the marks are proved; that the registers stale marks load are
   rewritten before use is not, and stands as a known weakness (runs/mutant-proofs.rst).
+- The testbench's first-row check is narrower than the interface's rule (Load window). It allows three
+  cycles of delay behind a table beat taken in the four cycles before a doorbell and none otherwise, where a
+  table beat still in the port's registers ahead of the doorbell can delay it by six. None of the twelve runs
+  sends such an order. A scratch run that sent Q, K and V first and then the table as a burst saw the first
+  row 6 cycles after the figure for D_n, and the check failed there.
+- The core reset's minimum of 24 cycles (the Ustka-ATTN specification, Clocks, modes and resets) rests on
+  `ring_clk` running at its period. The ring crossing check (`make check-crossing`) runs on the RTL with zero
+  delays, and passes from 16 cycles there; gate-level simulation and mutants with the 24-cycle bench have
+  not been run.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
 top-split and tile-hold16 (its sign-off made again at commit 58d64de, on the same database) unless a row
