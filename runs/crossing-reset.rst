@@ -90,3 +90,9 @@ The same target with ``CROSSING_ARGS="+resets=400 +seed=1 +core_reset_cycles=8"`
 With the bench at 24 cycles, ``signoff run --only lock,design,bench`` passes its twelve runs, and
 ``make check-reset-xcheck`` passes (2,000 ``core_clk`` cycles after reset). Gate-level simulation, mutants
 and coverage with the new length were not run here.
+
+The top's sign-off crossing check with the revised reasons (``signoff run --only crossings``, on the
+clock-tree database of run build-4 in place of the final one) passes, 6 of 6 items: 4 synchronized toggle
+crossings, 3 qualified crossings from ``cfg_hold_q`` and 22 from ``status_hold_q``. It notes that it
+checks structure only and leaves the data's stability to the testbench, which is what
+``make check-crossing`` covers.
