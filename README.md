@@ -93,8 +93,9 @@ final databases. Its record is runs/release-1.0.rst.
   row 6 cycles after the figure for D_n, and the check failed there.
 - The core reset's minimum of 24 cycles (the Ustka-ATTN specification, Clocks, modes and resets) rests on
   `ring_clk` running at its period. The ring crossing check (`make check-crossing`) runs on the RTL with zero
-  delays, and passes from 16 cycles there; gate-level simulation and mutants with the 24-cycle bench have
-  not been run.
+  delays, and passes from 16 cycles there. With the testbench at 24 cycles, CI's mutant run at the top
+  caught 30 of 30 and 19 of 20 in control logic (the same survivor, `u_sequencer.late_q` stuck at 0). No
+  gate-level simulation has run with it yet, since that needs the top's final netlist.
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
 top-split and tile-hold16 (its sign-off made again at commit 58d64de, on the same database) unless a row
