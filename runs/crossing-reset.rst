@@ -88,8 +88,11 @@ The same target with ``CROSSING_ARGS="+resets=400 +seed=1 +core_reset_cycles=8"`
    CROSSING FAIL: 71 captures within 0.941 ns of a change of the held word, 56 of them status
 
 With the bench at 24 cycles, ``signoff run --only lock,design,bench`` passes its twelve runs, and
-``make check-reset-xcheck`` passes (2,000 ``core_clk`` cycles after reset). Gate-level simulation, mutants
-and coverage with the new length were not run here.
+``make check-reset-xcheck`` passes (2,000 ``core_clk`` cycles after reset). CI at commit 20f8a7a ran
+mutants and coverage at the top with it: mutants 30 of 30 and 19 of 20 in control logic, coverage passed.
+``signoff run --only gatesim -D layout_db=build/ustka_attn/5_cts.odb`` in run build-4 passes, 24 of 24
+(each of the twelve runs on the synthesized netlist and on the clock-tree database's netlist, from three
+random starts and from all ones, 314 s).
 
 The top's sign-off crossing check with the revised reasons (``signoff run --only crossings``, on the
 clock-tree database of run build-4 in place of the final one) passes, 6 of 6 items: 4 synchronized toggle

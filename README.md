@@ -94,8 +94,9 @@ final databases. Its record is runs/release-1.0.rst.
 - The core reset's minimum of 24 cycles (the Ustka-ATTN specification, Clocks, modes and resets) rests on
   `ring_clk` running at its period. The ring crossing check (`make check-crossing`) runs on the RTL with zero
   delays, and passes from 16 cycles there. With the testbench at 24 cycles, CI's mutant run at the top
-  caught 30 of 30 and 19 of 20 in control logic (the same survivor, `u_sequencer.late_q` stuck at 0). No
-  gate-level simulation has run with it yet, since that needs the top's final netlist.
+  caught 30 of 30 and 19 of 20 in control logic (the same survivor, `u_sequencer.late_q` stuck at 0).
+  Sign-off's gate-level simulation with it passes, 24 of 24, on the synthesized netlist of run build-4 and
+  on the netlist of its clock-tree database, which stood in for the final one (runs/crossing-reset.rst).
 
 `signoff/pending` lists every open item with its figure and cause. The figures below come from runs
 top-split and tile-hold16 (its sign-off made again at commit 58d64de, on the same database) unless a row
