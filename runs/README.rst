@@ -214,12 +214,14 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - 6,220.8 (sign-off)
    * - build-4
      - both
-     - fourth clean ``make signoff`` (commit e0cfeeb, tile views with a 320 ps limit on each input): tile
-       SIGNOFF PASS, top in its global-route stage at the end of the session (runs/build-4.rst)
-     - -33.9 (clock tree)
-     - -851.4
-     - met (clock tree)
-     -
+     - fourth clean ``make signoff`` (tile views with a 320 ps limit on each input), first from commit
+       e0cfeeb, then again on a new machine from commit c19ad2f with the same flow: tile SIGNOFF PASS, top
+       through global route (setup and hold met at SS and FF, 70 pins over the slew limit on global-route
+       wires), its route stage running when the record was written (runs/build-4.rst)
+     - met (global route)
+     - 0
+     - met (global route)
+     - 0
      -
      -
    * - top-vt

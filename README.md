@@ -70,8 +70,11 @@ final databases. Its record is runs/release-1.0.rst.
     run; after `make top-signoff` it passes (0.54% + 1.875% = 2.415% of 3%). Every other own check passes.
   - the tiles' views now give each data input a max_transition of 320 ps (commit e0cfeeb, doc/plan.rst, Slew
     at the tile pins), so that the top's repairs and sign-off hold the tile pins to a slew. A fourth clean
-    build (run build-4) was started from that commit; its tile is byte for byte build-3's, with the views
-    differing only by the 407 limits.
+    build (run build-4) was started from that commit, and again on a new build machine from commit c19ad2f,
+    whose flow is the same. It signed off the tile again (SIGNOFF PASS, 27 checks). Its top met setup and
+    hold at SS and FF at the end of global route, with 70 pins over the slew limit on global-route wires
+    (build-3: 38), after 210 minutes in that stage. Its detailed route was running when this was written,
+    and no later stage of it has a result here.
   What stands in the way: on build-3's layout, the 6 slew pins (their drivers are SLVT already, so they
   need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`. The
   second has a cause that no check judges: the tiles' Liberty pins carry no slew limit, and on build-3's
