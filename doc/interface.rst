@@ -122,8 +122,9 @@ Fabric write port
 
 The port takes beats in order. A beat that is held holds every later beat behind it, whatever its buffer.
 A held beat waits in the port's two registers (the boundary register and the skid buffer), so while it is
-held the port takes at most one more beat behind it. ``fab_wr_ready`` is low from the second cycle of the
-hold, and is high again from the edge that takes the held beat.
+held the port takes at most one more beat behind it. While a beat is held, ``fab_wr_ready`` is high in the
+first cycle of the hold and in every second cycle after it until the port takes a beat behind the held one,
+and low from then on. It is high again from the edge that takes the held beat.
 
 .. list-table:: Address map, ``fab_wr_addr = {target, buffer, row}``
    :header-rows: 1
@@ -307,7 +308,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Q, K or V beat to a buffer that is committed, or running before its last V read
-     - Held (``fab_wr_ready`` low) until Q, K and V of that buffer are released, then taken. Never dropped.
+     - Held until Q, K and V of that buffer are released, then taken. Never dropped.
    * - Table beat to a buffer that is committed, or running before its last table read
      - Held until the table is released after its last read in pass 0 of patch 3, then taken. A table beat
        behind a held Q, K or V beat waits behind it, so the table's early window serves only table beats

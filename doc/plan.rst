@@ -372,8 +372,8 @@ later doorbell starts the head in the last frame as a late start, one cycle late
   to its doorbell. Started at cycle 832, the doorbell is taken in cycle 1,853, 160 cycles before the
   deadline. A host that sends every head's table this way keeps one head per 1,024 cycles.
 - The same burst sent behind Q, K and V ends later: Q, K and V from cycle 1,042 take 768 cycles, the burst
-  253, and the descriptor waits three more cycles for the last table word, so the doorbell is taken in cycle
-  2,066, 53 cycles late.
+  253, so the doorbell is taken in cycle 2,060, while the last table beat still waits in the port's
+  registers, and the head starts as for a doorbell taken in cycle 2,066, 53 cycles late.
 - Heads that keep their buffer's table need 769 cycles.
 
 The host orders that sustain the full rate, and the rule that the testbench checks, are in the Ustka-ATTN
