@@ -217,12 +217,13 @@ level's GDS by ``scripts/layout_picture.py``, with device layers hidden.
      - fourth clean ``make signoff`` (tile views with a 320 ps limit on each input), first from commit
        e0cfeeb, then again on a new machine from commit c19ad2f with the same flow: tile SIGNOFF PASS, top
        through global route (setup and hold met at SS and FF, 70 pins over the slew limit on global-route
-       wires), its route stage running when the record was written (runs/build-4.rst)
-     - met (global route)
+       wires, 38 on tile inputs), route stage 1 violation, ECO 14 slew pins left, ECO route unfinished
+       (three DRT-1231 stops; machine replaced in the fourth session) (runs/build-4.rst)
+     - met (route wires, before ECO)
      - 0
-     - met (global route)
+     - +2.0 (ECO)
      - 0
-     -
+     - 1 (route stage)
      -
    * - top-vt
      - ustka_attn

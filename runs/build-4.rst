@@ -57,8 +57,37 @@ Every figure of the top below matches the first attempt, so the flow repeats at 
        end setup and hold are met at SS and FF, and 70 pins are over the slew limit on global-route wires
        (build-3: 38)
 
-The route stage started at 04:44 UTC. This record was written while it ran, and nothing after the global
-route is known here. How many of the 70 slew pins are tile inputs, and what flat timing reads into the tiles
-at this stage, were not measured. The global route took 90 minutes longer than build-3's. The CI run and
-a gate-level simulation ran beside it for about 50 of its minutes, so the two times do not compare
-directly.
+Of the 70 slew pins at the end of global route, 38 are tile input pins (13 ``kv_key``, 12 ``kv_value``, 11
+``q_row``, 1 ``q_scale``, 1 ``kv_group_last``; most on lanes 1, 2, 12 and 13), read from the stage's
+electrical report. Flat timing into the tiles at this stage was not measured. The global route took 90
+minutes longer than build-3's; the CI run and a gate-level simulation ran beside it for about 50 of its
+minutes, so the two times do not compare directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - route
+     - 7,209 s (build-3: 93.8 min)
+     - violations per pass 36,741, 13,348, 11,467, 2,271, 807, 441, 297, 191, 117, 57, 4, 4, 1, then 1 to the
+       end; 1 left: M4 spacing between a top net and tile ``g_lane[4]``'s obstruction at (100.872, 278.640),
+       the tile-edge strip kind; wire 1,530,995 um, 679,677 vias
+   * - ECO
+     - 235 s
+     - on the route's extracted wires: setup met at SS and FF, hold -3.7 ps at FF (tns -5.8 ps), 859 pins over
+       the slew limit. SLVT swap of 750 drivers (434 left), repair_design 95 buffers in 410 nets, 474
+       resizes (30 left), 24 hold buffers (hold +2.048 ps), 57 more resizes: 14 pins over the slew limit.
+       434 cells legalized (largest move 35.7 um); 881 nets changed or moved and the wires of 156 nets near
+       80 strip bands taken up; SLVT 2.0% (898 of 45,761 cells)
+   * - ECO route
+     - ended unfinished
+     - 1,838 signal nets without wires. Sessions 1 to 3 (340 s, 628 s, about 30 min) each stopped on the
+       router's DRT-1231 (a pin without access point) at a scan flop's ``SE`` or ``SI`` pin, and the stage
+       started a new session each time. Session 4 reached its tenth pass (violations 31,752, 4,355, 3,077,
+       ..., 332, 272, 82) after 87 minutes
+
+The build machine was replaced during the fourth ECO route session, and the build folder went with it. No
+stage after the ECO has a result, and no later figure of this build exists. The figures above were read from
+the stage logs while the build ran; those logs are not kept.

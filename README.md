@@ -73,8 +73,10 @@ final databases. Its record is runs/release-1.0.rst.
     build (run build-4) was started from that commit, and again on a new build machine from commit c19ad2f,
     whose flow is the same. It signed off the tile again (SIGNOFF PASS, 27 checks). Its top met setup and
     hold at SS and FF at the end of global route, with 70 pins over the slew limit on global-route wires
-    (build-3: 38), after 210 minutes in that stage. Its detailed route was running when this was written,
-    and no later stage of it has a result here.
+    (build-3: 38), after 210 minutes in that stage; 38 of them are tile input pins. Its route stage left 1
+    violation (a tile-edge spacing on M4), its ECO left 14 pins over the slew limit with hold +2.0 ps at FF,
+    and its ECO route stopped three times on DRT-1231 and was in its fourth session when the build machine
+    was replaced. The build folder went with it, and no later stage has a result (runs/build-4.rst).
   What stands in the way: on build-3's layout, the 6 slew pins (their drivers are SLVT already, so they
   need a resize or a split and another route) and the flat setup miss into the tiles' `res_beat[1]`. The
   second has a cause that no check judges: the tiles' Liberty pins carry no slew limit, and on build-3's
